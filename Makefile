@@ -12,6 +12,10 @@ help:
 	@echo "make phase      divider phase simulation"
 	@echo "make bench      signoff lock, design and bench at both levels"
 	@echo "make mutants    signoff mutants at both levels"
+	@echo "make xprop      four-state reset simulation (Icarus)"
+	@echo "make scan-shift scan shift simulation of the final netlists"
+	@echo "make own-checks the project's own checks of the routed levels"
+	@echo "make signoff    both levels to GDS, signoff and own checks (hours)"
 	@echo "make ci         everything that CI runs"
 
 # Queue protocol models
@@ -25,6 +29,22 @@ units:
 # Divider phase simulation
 phase:
 	scripts/run_phase.sh
+
+# Four-state simulation after reset
+xprop:
+	scripts/run_xprop.sh
+
+# Scan shift simulation of the final netlists
+scan-shift:
+	scripts/scan_shift.sh
+
+# Own checks of the routed levels
+own-checks:
+	scripts/own_checks.sh
+
+# Full sign-off from a clean checkout; RECORD=1 renews runs/signoff.csv
+signoff:
+	scripts/signoff.sh $(if $(RECORD),--record)
 
 # Signoff function checks
 bench: $(addprefix bench-,$(LEVELS))
@@ -49,6 +69,6 @@ vt-share:
 ci:
 	scripts/ci.sh
 
-.PHONY: help model units phase bench mutants vt-share ci
+.PHONY: help model units phase bench mutants vt-share xprop scan-shift own-checks signoff ci
 
 -include flow/flow.mk

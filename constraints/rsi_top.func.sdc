@@ -67,26 +67,29 @@ set_input_delay {*}[at_mean_arrival clk_div4] -min 0 [get_ports map*_ready]
 # Mapper streams through the partitions
 # The partition's timing model launches map_* and captures map_ready on its
 # clk_core pin, so without these exceptions the paths would get one clk_core
-# period.
-set partition_mapper [get_pins {u_group*/map_valid u_group*/map_sop u_group*/map_line[*] u_group*/map_data[*]}]
-# The partition's map registers launch only on its own clk_div4 edges, which
-# the alignment and reset pipelines keep in phase with the top's clk_div4
-# (RSI block specification, sections Alignment and Resets), so the launch
-# moves back to the clk_div4 edge, three clk_core periods earlier.
-set_multicycle_path -setup -start 4 -through $partition_mapper
-# The partition's map registers launch only on its own clk_div4 edges, which
-# stay in phase with the top's clk_div4 (sections Alignment and Resets), so
-# the hold check returns to the clk_div4 edge of the launch.
-set_multicycle_path -hold -start 3 -through $partition_mapper
-# The partition's map_ready register captures only on its own clk_div4 edges,
-# which the alignment and reset pipelines keep in phase with the top's
-# clk_div4 (sections Alignment and Resets), so the capture moves on to the
-# next clk_div4 edge, three clk_core periods later.
-set_multicycle_path -setup -end 4 -from [get_ports map*_ready] -to [get_pins u_group*/map_ready]
-# The map_ready register captures only on clk_div4 edges in phase with the
-# top's clk_div4 (sections Alignment and Resets), so the hold check returns
-# to the clk_div4 edge of the launch.
-set_multicycle_path -hold -end 3 -from [get_ports map*_ready] -to [get_pins u_group*/map_ready]
+# period. Flat timing, with ::rsi_flat set, reads the partition's own
+# clk_div4 registers and needs none of them.
+if {![info exists ::rsi_flat] || !$::rsi_flat} {
+  set partition_mapper [get_pins {u_group*/map_valid u_group*/map_sop u_group*/map_line[*] u_group*/map_data[*]}]
+  # The partition's map registers launch only on its own clk_div4 edges, which
+  # the alignment and reset pipelines keep in phase with the top's clk_div4
+  # (RSI block specification, sections Alignment and Resets), so the launch
+  # moves back to the clk_div4 edge, three clk_core periods earlier.
+  set_multicycle_path -setup -start 4 -through $partition_mapper
+  # The partition's map registers launch only on its own clk_div4 edges, which
+  # stay in phase with the top's clk_div4 (sections Alignment and Resets), so
+  # the hold check returns to the clk_div4 edge of the launch.
+  set_multicycle_path -hold -start 3 -through $partition_mapper
+  # The partition's map_ready register captures only on its own clk_div4 edges,
+  # which the alignment and reset pipelines keep in phase with the top's
+  # clk_div4 (sections Alignment and Resets), so the capture moves on to the
+  # next clk_div4 edge, three clk_core periods later.
+  set_multicycle_path -setup -end 4 -from [get_ports map*_ready] -to [get_pins u_group*/map_ready]
+  # The map_ready register captures only on clk_div4 edges in phase with the
+  # top's clk_div4 (sections Alignment and Resets), so the hold check returns
+  # to the clk_div4 edge of the launch.
+  set_multicycle_path -hold -end 3 -from [get_ports map*_ready] -to [get_pins u_group*/map_ready]
+}
 
 # Alignment, clk_core
 set_input_delay {*}[at_mean_arrival clk_core] -max 450 [get_ports align]

@@ -176,3 +176,11 @@ runs are those of *RSI verification plan*.
        multicycle relations of the clk_div4 ratio at the top, with their
        reason.
      - Top placement timing report.
+   * - 21
+     - At power-on with the core reset low from the start, the phase
+       counters load 0 only on a reset edge that a four-state simulation
+       never sees, so the dividers, ``fr_ready`` and every ``mapK_valid``
+       stayed unknown after the alignment pulse.
+     - medium
+     - The counters also load 0 in the last cycle of the reset.
+     - Four-state simulation (``make xprop``), cold start at both levels.

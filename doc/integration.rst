@@ -96,6 +96,13 @@ chip grid above reaches them, because the 3% static drop is split as 1% in
 a partition and 2% in the top, and the top's share is counted from those
 feed points.
 
+The top's drop is analysed with the chip grid's horizontal M8 straps taken
+every 21.6 um, so each M7 strap is fed at its crossings with them, every
+21.6 um along its length (552 points on each of VDD and VSS).
+``scripts/feed_points.tcl`` writes these points into the top's signoff
+configuration from the power grid and checks them against the routed
+database. A chip grid with wider M8 spacing must be analysed again.
+
 Views
 -----
 

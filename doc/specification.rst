@@ -335,9 +335,13 @@ more registers at each level before it reaches the units. Every unit
 therefore sees the reset in the same cycle at both levels. All other
 registers use synchronous reset, because ASAP7 scan flops have no reset pin.
 
-The phase counters load count 0 in the first cycle of the reset at their
-unit, and keep counting, so the divided clocks run during reset and every
-divided-domain register sees its reset on live edges. After a core reset
+The phase counters load count 0 in the first and in the last cycle of the
+reset at their unit, and keep counting, so the divided clocks run during
+reset and every divided-domain register sees its reset on live edges. The
+second load gives a counter that powers up unknown a known count, because
+no reset edge is seen at power-on, and it leaves every level's counter at 0
+as the reset ends. A load only drops divided-clock pulses, so no divided
+period is ever shortened. After a core reset
 every level's ports stay closed (``fr_ready``, ``mapK_valid`` low and
 ``rrc_valid`` ignored) until the first alignment pulse has been received and
 the counters are in phase (*Design review*, case 16). The chip must

@@ -300,6 +300,41 @@ it passes, with 1,545 clk_core edges checked. Build it with the RTL files of
 ``tb/rsi_phase_tb.sv``, with ``--top-module rsi_phase_tb``, and run it with
 ``+period_ns=1``.
 
+Four-state reset bench
+----------------------
+
+``rsi_xprop_tb`` shows in four-state simulation that no control output is
+unknown after a reset and that the dividers stay in phase. You run it with
+``make xprop``. Icarus Verilog cannot compile the RTL itself, so Yosys first
+writes both levels as plain Verilog with their hierarchy kept. The cell and
+SRAM models of ``tb/models`` are simulated unchanged, so every register and
+SRAM word starts unknown.
+
+Each level runs from a warm start (clocks running before the resets) and from
+a cold start (both resets low from time zero), with both resets at their
+minimum length. Each run has an aligning and a realigning pulse, traffic on
+four lines with a replay, a core reset with the lines enabled and a ring
+reset, and every ignored input is driven unknown. From the cycle in which
+each reset ends at the units, ``fr_ready``, ``cr_valid``, ``mapK_valid``,
+``ring_out_valid`` and ``scan_out`` must be known in every cycle, and
+``mapK_sop``, ``mapK_line``, ``mapK_data`` and ``ring_out_data`` whenever
+their valid is high. At the top the five division gates must be known and
+identical from the end of each reset, and must follow the bench's phase from
+12 cycles after each pulse.
+
+The cold start failed on the first RTL, because the phase counters loaded 0
+only on a reset edge, which a counter that powers up unknown never sees
+(*Design review*, row 21). With the counters loading 0 again in the last
+cycle of the reset, all four runs pass (87,716 checks at the top from a cold
+start). Copies of the RTL under ``build/xprop`` with the reset of the ingress
+write pointer removed, or with the partitions' counters loading 1, fail the
+bench.
+
+``mapK_sop`` is unknown while ``mapK_valid`` is low until a stream's first
+word, because the output FIFO word has no reset, so it is checked only with
+its valid. Only functional mode is simulated, and ``scan_out`` carries
+meaning only on a netlist with chains.
+
 Running the benches
 -------------------
 

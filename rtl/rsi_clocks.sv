@@ -128,12 +128,14 @@ module rsi_clocks #(
   assign holding = hold != 2'd0;
   assign align_taken = align_stage4 && !core_rst && !holding;
 
-  // Load 0 as the reset arrives and keep counting through it
+  // Load 0 as the reset arrives and again in its last cycle, and keep
+  // counting through it. The second load gives the counter a known value
+  // after a power-on reset, where no reset edge is seen.
   always_comb begin
     count_next = count + 2'd1;
     hold_next = 2'd0;
     if (core_rst) begin
-      if (!core_rst_previous) begin
+      if (!core_rst_previous || core_rst_n_stage2) begin
         count_next = 2'd0;
       end
     end else if (holding) begin

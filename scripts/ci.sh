@@ -38,6 +38,7 @@ for level in rsi_line_group rsi_top; do
 done
 
 run_step phase scripts/run_phase.sh &
+run_step xprop scripts/run_xprop.sh &
 
 # Run the flow steps meanwhile, one after another
 run_step place-rsi_line_group make ci-place-rsi_line_group RSI_THREADS=6
