@@ -58,6 +58,33 @@ proc rsi_port_net {port} {
   return $net
 }
 
+# Find the flop whose D a synchronizer's first stage drives
+# Synthesis names the second stage after the module's output, so the pair
+# is found by connection: from the first stage's QN, through inverters and
+# buffers, to the D pin of a scan flop of the same synchronizer.
+proc rsi_second_stage {first} {
+  regexp {^(.*)stage1_q} [$first getName] -> prefix
+  set frontier [list [[$first findITerm QN] getNet]]
+  for {set depth 0} {$depth < 3 && [llength $frontier]} {incr depth} {
+    set next_frontier {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {[string match SDFH* $master] && $pin eq "D" && [string first $prefix [$inst getName]] == 0} {
+          return $inst
+        }
+        if {[regexp {^(BUF|INV|HB)} $master] && $pin eq "A"} {
+          lappend next_frontier [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set frontier $next_frontier
+  }
+  return ""
+}
+
 # Order scan flops by location in a serpentine over horizontal bands
 # The two stages of a synchronizer travel as one unit, first stage first.
 proc rsi_scan_units {band_height} {
@@ -70,14 +97,26 @@ proc rsi_scan_units {band_height} {
     }
   }
 
+  # Pair the synchronizer stages
+  set partners {}
+  set seconds {}
+  dict for {name inst} $flops {
+    if {![string match *stage1_q* $name]} continue
+    set second [rsi_second_stage $inst]
+    if {$second eq ""} {
+      utl::error FLW 914 "No second stage found for synchronizer flop $name"
+    }
+    dict set partners $name $second
+    dict set seconds [$second getName] 1
+  }
+  utl::info FLW 915 "Paired [dict size $partners] synchronizers for the chains."
+
   set units {}
   dict for {name inst} $flops {
-    if {[regexp {^(.*)stage2_q(.*)$} $name -> head tail] && [dict exists $flops ${head}stage1_q$tail]} {
-      continue
-    }
+    if {[dict exists $seconds $name]} continue
     set members [list $inst]
-    if {[regexp {^(.*)stage1_q(.*)$} $name -> head tail] && [dict exists $flops ${head}stage2_q$tail]} {
-      lappend members [dict get $flops ${head}stage2_q$tail]
+    if {[dict exists $partners $name]} {
+      lappend members [dict get $partners $name]
     }
     lassign [$inst getLocation] x y
     set row [expr {$y / $band}]
