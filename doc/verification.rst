@@ -335,6 +335,70 @@ word, because the output FIFO word has no reset, so it is checked only with
 its valid. Only functional mode is simulated, and ``scan_out`` carries
 meaning only on a netlist with chains.
 
+Scan shift simulation
+---------------------
+
+``scripts/scan_shift.sh`` (``make scan-shift``) checks the stitched chains of
+both levels on their final netlists (``6_final.v`` of each level). It traces
+every chain with ``scripts/scan_chains.py`` and then runs ``rsi_scan_tb``
+(``tb/scan/rsi_scan_tb.sv``) in shift mode. The bench shifts a pseudo-random
+pattern through all chains at once and compares every bit that leaves a
+chain with the bit that entered it.
+
+A chain is followed from ``scan_in[k]`` through the SI and QN pins of each
+SDFH flop to ``scan_out[k]``, through any buffer or inverter between a QN
+and the next SI. Every SDFH stage inverts, so the parity of a chain is its
+number of flops plus its number of inverters. At the top, a chain that
+reaches a partition's ``scan_in`` pin continues from the matching
+``scan_out`` pin, with the length and parity of that partition chain traced
+on the partition netlist. The trace fails when:
+
+* a level does not have 4 chains (partition) or 20 chains (top);
+* a chain net reaches no scan input or several, or ends on another chain;
+* a scan flop is on no chain or is reached twice;
+* a flop other than the top's four reset synchronizer flops is not a scan
+  flop;
+* top chain ``i`` (4 to 19) does not pass exactly partition
+  ``(i - 4) div 4``, chain ``(i - 4) mod 4``, or chains 0 to 3 pass a
+  partition;
+* the chain lengths do not add up to the level's scan flops, with four
+  partition copies at the top;
+* the two stages of a synchronizer are not consecutive on a chain;
+* a cell of the netlist has no simulation model.
+
+=========================  ===================================  ===================================
+Input                      Partition                            Top
+=========================  ===================================  ===================================
+``test_mode``, ``scan_en``  high                                high
+Clocks                     scan_clk (10 ns) on ``clk_core``     ``scan_clk`` (10 ns), ``clk_core``
+                           and ``clk_ring``                     and ``clk_ring`` low
+Resets                     ``rst_core_n``, ``rst_ring_n`` high  ``rst_core_n``, ``rst_ring_n`` high
+Other inputs               low                                  low
+=========================  ===================================  ===================================
+
+Each chain gets its own 32-bit LFSR sequence, twice as long as the longest
+chain. The bench drives ``scan_in`` and samples ``scan_out`` on the falling
+edge of scan_clk. A bit must leave chain ``k`` after as many rising edges as
+the chain holds flops, inverted when its parity is odd. Any mismatch fails
+the chain. Verilator is the default simulator and starts every flop from a
+random value, so ``--sim icarus`` is the four-state check (about 36 minutes
+at the top). The run ends with ``scan_shift: N chains passed, M failed``.
+With ``--break-chain`` the SI of the middle flop of chain 0 is moved to a QN
+of chain 1 in a copy of the netlist under ``build/scan_shift/``, and the run
+must fail.
+
+On the placed netlists of the first full pass, all 24 chains passed under
+Verilator and Icarus (5,818 scan flops in the partition, 8,692 in the top's
+own chains, 31,964 in all), and the broken copies failed 1,475 of 2,910 and
+2,231 of 4,346 bits of chain 0. The trace then showed 9 of the partition's
+12 synchronizers split across a chain, because the stitching paired stages
+by a register name that synthesis does not keep. The stitching now pairs
+them by connection.
+
+Capture (``scan_en`` low) is not simulated, the simulation has no delays,
+and the functional clocks are held low, so the clock muxes are not checked
+against a running ``clk_core`` or ``clk_ring``.
+
 Running the benches
 -------------------
 
@@ -372,7 +436,8 @@ The bench settles these points, which the specification leaves open:
 What is not covered
 -------------------
 
-* Scan shift (``test_mode`` and ``scan_en`` high) is not run by these benches.
+* Scan shift is simulated on netlists only, without capture (see *Scan shift
+  simulation*).
 * Throughput is measured for one workload only. STAGE_DEPTH other than 16 is
   not simulated, so the case of 8 entries named in review 1 is open.
 * The enable of a line written again while its partition line drains (second
