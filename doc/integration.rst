@@ -113,11 +113,17 @@ the checkout:
 File                                                     Content
 =======================================================  =========================================
 ``build/rsi_line_group/results/asap7/rsi_line_group/``   ``1_2_yosys.v`` synthesized netlist,
-``base/``                                                ``3_3_place_gp.odb`` global placement,
-                                                         ``3_place.odb`` placed database
+``base/``                                                ``3_place.odb`` placed database,
+                                                         ``4_cts.odb`` with the clock trees,
+                                                         ``6_final.odb``, ``.v``, ``.def`` and
+                                                         ``.gds`` routed and filled block
 ``build/rsi_line_group/views/``                          ``rsi_line_group.lef`` abstract,
                                                          ``rsi_line_group_WC.lib``, ``_BC.lib``,
-                                                         ``_TC.lib`` timing models
+                                                         ``_TC.lib`` timing models,
+                                                         ``rsi_line_group.v`` netlist,
+                                                         ``rsi_line_group.spef`` parasitics,
+                                                         ``rsi_line_group.gds`` layout and the
+                                                         ``func`` and ``shift`` SDC files
 ``build/rsi_top/results/asap7/rsi_top/base/``            the same stages for the top
 ``constraints/``                                         ``rsi_top.func.sdc``, ``rsi_top.shift.sdc``
                                                          and the partition's two files
@@ -132,6 +138,10 @@ on ``qb_*``, ``map_ready``, ``align_in`` and ``rst_core_n``, and clock to
 output on ``cr_valid`` and ``map_*``. The ring pins have their arcs against
 ``clk_ring``. Note that the models come from the placed partition with ideal
 clocks, so they are estimates.
+
+The routed partition's models are written from its extracted parasitics
+(OpenRCX) with the clock trees propagated, so their arcs and their
+``max_clock_tree_path`` carry the partition's clock insertion.
 
 The top times these pins as clk_core pins. The queue bus and the credit
 return then get one clk_core period, which is tighter than their 2 ns and
@@ -153,9 +163,16 @@ You run the flow from the repository's root with ``make``, which reads
 =================================  ==============================================
 Target                             Result
 =================================  ==============================================
-``rsi_line_group-place``           the partition from synthesis to placement
-``rsi_line_group-views``           its abstract and timing views
-``rsi_top-place``                  the top, after the partition's stages and views
+``BLOCK-place``                    the block from synthesis to placement
+``BLOCK-cts``                      the clock trees and timing repair
+``BLOCK-grt``                      global routing with repair
+``BLOCK-route``                    detailed routing and filler cells
+``BLOCK-eco``                      the timing ECO on the routed database
+``BLOCK-final``                    the final database, netlist and DEF
+``BLOCK-gds``                      the merged GDS
+``rsi_line_group-views``           the partition's abstract and timing views
+``rsi_top-...``                    the top's stages, after the partition's
+                                   stages and views
 ``BLOCK-timing``                   placed timing by clock, and at the top the
                                    paths across the partition pins
 ``BLOCK-checks``                   the flow checks
@@ -192,9 +209,30 @@ floorplan  the block's ``floorplan.tcl``, ``pins.tcl``   ``2_floorplan.odb``
 gp         the block's ``place.tcl`` and ``setup.tcl``,  ``3_3_place_gp.odb``
            and ``flow/lib/scan.tcl``
 place      ``flow/lib/repair_placed.tcl``                ``3_place.odb``
+cts        ``flow/lib/cts_prepare.tcl`` and              ``4_cts.odb``
+           ``cts_finish.tcl``
+grt        the block's ``route.tcl``                     ``5_1_grt.odb``
+route      none beyond the stage before                  ``5_route.odb``
+eco        ``flow/lib/eco.sh`` and ``eco.tcl``           ``5_4_eco.odb``
+final      none beyond the stage before                  ``6_final.odb``
+gds        none (at the top, the partition's GDS)        ``6_final.gds``
 views      ``flow/lib/write_views.sh`` and               ``views/rsi_line_group_WC.lib``
            ``write_views.tcl`` (partition only)
 =========  ============================================  ==============================
+
+The clock tree stage takes the SRAM clock pins off their nets before the
+tree is built and hangs each on the nearest leaf of its clock's register
+tree afterwards, because the tree builder would otherwise clock the SRAMs
+on a macro tree of their own, well ahead of the registers around them. It
+then reads the constraints again with the tree built, frees ``scan_en`` so
+that the shift paths into SI get hold repair, delays the ``clk_ring`` tree
+to the mean arrival of the ``clk_core`` registers (both carry scan_clk in
+shift mode), and repairs setup and hold at the slow and the fast corner.
+
+The ECO stage extracts the routed block in a session of its own and, where
+setup misses or hold is under 5 ps, repairs timing on those parasitics,
+legalizes only new and resized cells, takes the wires off every net that
+they touch and routes those nets again.
 
 ORFS, the kit and ``flow/flow.mk`` itself are not hashed. After a change to
 any of them, remove ``build/BLOCK/stamps`` so that every stage runs again.

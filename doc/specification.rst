@@ -458,6 +458,24 @@ The transmit engine sits at the west end of the spine. The placed top is
 channels, the spine and a 10 um strip east of the partitions, with gaps of
 11.72 and 11.88 um between the partitions.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ``badbd77``. The outlines follow from the
+placed areas of that RTL:
+
+==============  =================  ===========  ===============  ===========
+Level           Cells and taps     Macros       Core             Use
+==============  =================  ===========  ===============  ===========
+rsi_line_group  4,547 um2          2,809 um2    13,749 um2       53.5%
+rsi_top         7,607 um2          79,430 um2   121,785 um2      71.5%
+==============  =================  ===========  ===============  ===========
+
+The partition's 7,356 um2 at 53% need 13,879 um2 of core, which the
+144.666 x 95.040 um core meets within 1%. The top's macros are the four
+partitions (146.826 x 97.2 um each) and the eight queue banks, and its
+outline is set by their rows and channels, not by a utilization target.
+
 Clock tree
 ----------
 

@@ -33,12 +33,20 @@ rsi_floorplan_inputs = $(addprefix $(RSI_ROOT)/flow/$(1)/,floorplan.tcl pins.tcl
 rsi_gp_inputs = $(RSI_ROOT)/flow/$(1)/place.tcl $(RSI_ROOT)/flow/$(1)/setup.tcl \
   $(RSI_ROOT)/flow/lib/scan.tcl
 rsi_place_inputs = $(RSI_ROOT)/flow/lib/repair_placed.tcl
+rsi_cts_inputs = $(addprefix $(RSI_ROOT)/flow/lib/,cts_prepare.tcl cts_finish.tcl)
+rsi_grt_inputs = $(RSI_ROOT)/flow/$(1)/route.tcl
+rsi_eco_inputs = $(addprefix $(RSI_ROOT)/flow/lib/,eco.sh eco.tcl)
 
 # ORFS steps of each stage
 rsi_synth_steps = do-yosys-canonicalize do-yosys do-1_synth
 rsi_floorplan_steps = do-floorplan
 rsi_gp_steps = do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 rsi_place_steps = do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+rsi_cts_steps = do-4_1_cts do-4_cts
+rsi_grt_steps = do-5_1_grt
+rsi_route_steps = do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+rsi_final_steps = do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+rsi_gds_steps = do-gds
 
 # Flow checks and the floorplan check on a database, LEGAL=0 before legalization:
 # $(call rsi_checks,BLOCK,ODB,REPORT_DIR,LEGAL) and $(call rsi_floorplan_check,BLOCK,ODB,LEGAL)
@@ -52,7 +60,8 @@ lg_results = $(call rsi_results,rsi_line_group,$(lg_work))
 lg_views = $(lg_work)/views
 
 .PHONY: rsi_line_group-synth rsi_line_group-floorplan rsi_line_group-gp \
-  rsi_line_group-place rsi_line_group-views rsi_line_group-checks \
+  rsi_line_group-place rsi_line_group-cts rsi_line_group-grt rsi_line_group-route \
+  rsi_line_group-eco rsi_line_group-final rsi_line_group-gds rsi_line_group-views rsi_line_group-checks \
   rsi_line_group-timing rsi_line_group-floorplan-check rsi_line_group-clean
 
 rsi_line_group-synth:
@@ -71,11 +80,33 @@ rsi_line_group-place: rsi_line_group-gp
 	$(call rsi_stage,rsi_line_group,$(lg_work),place,gp,3_place.odb, \
 	  $(rsi_place_inputs),$(rsi_place_steps))
 
+rsi_line_group-cts: rsi_line_group-place
+	$(call rsi_stage,rsi_line_group,$(lg_work),cts,place,4_cts.odb, \
+	  $(rsi_cts_inputs),$(rsi_cts_steps))
+
+rsi_line_group-grt: rsi_line_group-cts
+	$(call rsi_stage,rsi_line_group,$(lg_work),grt,cts,5_1_grt.odb, \
+	  $(call rsi_grt_inputs,rsi_line_group),$(rsi_grt_steps))
+
+rsi_line_group-route: rsi_line_group-grt
+	$(call rsi_stage,rsi_line_group,$(lg_work),route,grt,5_route.odb,,$(rsi_route_steps))
+
+rsi_line_group-eco: rsi_line_group-route
+	$(RSI_ROOT)/flow/lib/stage.sh $(lg_work)/stamps eco route $(call rsi_results,rsi_line_group,$(lg_work))/5_4_eco.odb \
+	  '$(RSI_DONT_USE)' $(rsi_eco_inputs) -- env RSI_DONT_USE='$(RSI_DONT_USE)' RSI_THREADS=$(RSI_THREADS) RSI_ECO_HOLD_MARGIN=5 \
+	  $(RSI_ROOT)/flow/lib/eco.sh rsi_line_group $(lg_work) 
+
+rsi_line_group-final: rsi_line_group-eco
+	$(call rsi_stage,rsi_line_group,$(lg_work),final,eco,6_final.odb,,$(rsi_final_steps))
+
+rsi_line_group-gds: rsi_line_group-final
+	$(call rsi_stage,rsi_line_group,$(lg_work),gds,final,6_final.gds,,$(rsi_gds_steps))
+
 # Write the views in sessions of their own, from the abstract constraints
-rsi_line_group-views: rsi_line_group-place
-	$(RSI_ROOT)/flow/lib/stage.sh $(lg_work)/stamps views place $(lg_views)/rsi_line_group_WC.lib '' \
+rsi_line_group-views: rsi_line_group-gds
+	$(RSI_ROOT)/flow/lib/stage.sh $(lg_work)/stamps views gds $(lg_views)/rsi_line_group_WC.lib '' \
 	  $(RSI_ROOT)/flow/lib/write_views.sh $(RSI_ROOT)/flow/lib/write_views.tcl -- \
-	  $(RSI_ROOT)/flow/lib/write_views.sh rsi_line_group $(lg_results)/3_place.odb $(lg_views)
+	  $(RSI_ROOT)/flow/lib/write_views.sh rsi_line_group $(lg_results)/6_final.odb $(lg_views)
 
 rsi_line_group-checks:
 	$(call rsi_checks,rsi_line_group,$(or $(ODB),$(lg_results)/3_3_place_gp.odb),$(lg_work)/checks)
@@ -96,9 +127,10 @@ top_results = $(call rsi_results,rsi_top,$(top_work))
 top_stub = $(top_work)/rsi_line_group_stub.v
 top_settings = RSI_PARTITION=views RSI_PARTITION_STUB=$(top_stub)
 top_synth_inputs = $(call rsi_synth_inputs,rsi_top) $(top_stub) \
-  $(lg_views)/rsi_line_group_WC.lib $(lg_views)/rsi_line_group.lef
+  $(addprefix $(lg_views)/rsi_line_group,_WC.lib _BC.lib .lef)
 
 .PHONY: rsi_top-stub rsi_top-synth rsi_top-floorplan rsi_top-gp rsi_top-place \
+  rsi_top-cts rsi_top-grt rsi_top-route rsi_top-eco rsi_top-final rsi_top-gds \
   rsi_top-checks rsi_top-timing rsi_top-floorplan-check rsi_top-clean
 
 rsi_top-stub:
@@ -121,6 +153,29 @@ rsi_top-gp: rsi_top-floorplan
 rsi_top-place: rsi_top-gp
 	$(call rsi_stage,rsi_top,$(top_work),place,gp,3_place.odb, \
 	  $(rsi_place_inputs),$(rsi_place_steps),$(top_settings))
+
+rsi_top-cts: rsi_top-place
+	$(call rsi_stage,rsi_top,$(top_work),cts,place,4_cts.odb, \
+	  $(rsi_cts_inputs),$(rsi_cts_steps),$(top_settings))
+
+rsi_top-grt: rsi_top-cts
+	$(call rsi_stage,rsi_top,$(top_work),grt,cts,5_1_grt.odb, \
+	  $(call rsi_grt_inputs,rsi_top),$(rsi_grt_steps),$(top_settings))
+
+rsi_top-route: rsi_top-grt
+	$(call rsi_stage,rsi_top,$(top_work),route,grt,5_route.odb,,$(rsi_route_steps),$(top_settings))
+
+rsi_top-eco: rsi_top-route
+	$(RSI_ROOT)/flow/lib/stage.sh $(top_work)/stamps eco route $(call rsi_results,rsi_top,$(top_work))/5_4_eco.odb \
+	  '$(RSI_DONT_USE)' $(rsi_eco_inputs) -- env RSI_DONT_USE='$(RSI_DONT_USE)' RSI_THREADS=$(RSI_THREADS) RSI_ECO_HOLD_MARGIN=5 \
+	  $(RSI_ROOT)/flow/lib/eco.sh rsi_top $(top_work) $(top_settings)
+
+rsi_top-final: rsi_top-eco
+	$(call rsi_stage,rsi_top,$(top_work),final,eco,6_final.odb,,$(rsi_final_steps),$(top_settings))
+
+rsi_top-gds: rsi_top-final
+	$(call rsi_stage,rsi_top,$(top_work),gds,final,6_final.gds, \
+	  $(lg_views)/rsi_line_group.gds,$(rsi_gds_steps),$(top_settings))
 
 rsi_top-checks:
 	$(call rsi_checks,rsi_top,$(or $(ODB),$(top_results)/3_place.odb),$(top_work)/checks,1)

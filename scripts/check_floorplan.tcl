@@ -49,6 +49,9 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     lappend macros $inst
     set macro_area [expr {$macro_area + $area}]
+  } elseif {[$master getType] eq "CORE_SPACER"} {
+    # Filler and decap cells come after placement and are not counted
+    continue
   } elseif {[$master isCore] || [$master getType] in {CORE_WELLTAP ENDCAP}} {
     set cell_area [expr {$cell_area + $area}]
   }

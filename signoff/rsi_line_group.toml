@@ -112,3 +112,21 @@ input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5
+
+# Unread queue bus marker
+[[allow]]
+what = "unread_input"
+names = ["qb_last"]
+reason = "the staging buffer ends a DTU from its line's configuration, so the queue bus's last-beat marker is not read (RSI unit connections, stage buffer)"
+
+# Clock domain crossings between clk_ring and the core clocks
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.drained_core", "u_ring.enable", "u_ring.line_active"]
+reason = "line enables into clk_core and line status back to clk_ring pass two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.g_partition.ring_q", "u_ring.g_partition.ring_n", "u_ring.g_partition.ring_depth", "u_ring.g_partition.ring_branches"]
+to = ["u_ring.cfg_q", "u_ring.cfg_n", "u_ring.cfg_il_depth", "u_ring.cfg_il_branches"]
+reason = "a line's configuration is copied into clk_core only while its synchronized enable is high and the line is drained and inactive, and the ring node ignores writes to it while the line is active (RSI block interface, sections Enabling and reconfiguring a line, and the collision table)"

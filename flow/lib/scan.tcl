@@ -121,9 +121,16 @@ proc rsi_scan_units {band_height} {
     lassign [$inst getLocation] x y
     set row [expr {$y / $band}]
     set key [expr {$row % 2 ? -$x : $x}]
-    lappend units [list $row $key $members]
+    set ring [string match *clk_ring* [[[$inst findITerm CLK] getNet] getName]]
+    lappend units [list $ring $row $key $members]
   }
-  return [lsort -integer -index 0 [lsort -integer -index 1 $units]]
+
+  # Put the clk_ring flops after all core flops
+  # In shift mode both trees carry scan_clk, and the shorter ring tree
+  # clocks its flops earlier, so a ring flop must never shift into a core
+  # flop. The one crossing per level then runs from core to ring.
+  set ordered [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $units]]]
+  return [lmap unit $ordered {lrange $unit 1 end}]
 }
 
 # Stitch the scan flops into chains of equal length by location
@@ -160,17 +167,41 @@ proc rsi_stitch_chains {chain_count band_height} {
 }
 
 # Return the net that a scan input port drives, past its input buffer
+# The functional constraints hold scan_in at 0, so the flow's port
+# buffering skips these ports, and a buffer is added here where none stands.
 proc rsi_scan_source {port} {
   set net [rsi_port_net $port]
   set loads [$net getITerms]
   if {[llength $loads] == 1} {
-    set load [lindex $loads 0]
-    set load_inst [$load getInst]
-    if {[[$load_inst getMaster] getName] ne "" && [string match BUF* [[$load_inst getMaster] getName]]} {
+    set load_inst [[lindex $loads 0] getInst]
+    if {[string match BUF* [[$load_inst getMaster] getName]]} {
       return [[$load_inst findITerm Y] getNet]
     }
   }
-  return $net
+  foreach load $loads {
+    $load disconnect
+  }
+  set block [ord::get_db_block]
+  set buffered [odb::dbNet_create $block "${port}_buffered"]
+  set buffer [rsi_port_buffer $port]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  return $buffered
+}
+
+# Add a port buffer at the pin of a scan port
+proc rsi_port_buffer {port} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  regsub -all {[\[\]]} $port _ name
+  set buffer [odb::dbInst_create $block $master "scan_port_buffer_$name"]
+  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
 }
 
 # Drive a scan output port from a chain's last QN net
@@ -193,8 +224,12 @@ proc rsi_scan_sink {port last_net} {
     return
   }
   $bterm disconnect
-  $bterm connect $last_net
   rsi_remove_idle_ties $net
+  set buffer [rsi_port_buffer $port]
+  set port_net [odb::dbNet_create $block "${port}_buffered"]
+  $bterm connect $port_net
+  [$buffer findITerm A] connect $last_net
+  [$buffer findITerm Y] connect $port_net
 }
 
 # Remove tie cells that drive a net with no load left

@@ -25,4 +25,11 @@ for corner in WC BC TC; do
       exit 1
     }
 done
+
+# Copy the layout and the constraints of both modes
+gds=$(dirname "$odb")/6_final.gds
+if [[ -f $gds ]]; then
+  cp "$gds" "$views/$block.gds"
+fi
+cp "$root/constraints/$block.func.sdc" "$root/constraints/$block.shift.sdc" "$views/"
 ls -l "$views"

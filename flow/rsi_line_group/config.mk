@@ -38,3 +38,26 @@ export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(RSI_ROOT)/flow/rsi_line_group/place.tcl
 export POST_DETAIL_PLACE_TCL = $(RSI_ROOT)/flow/lib/repair_placed.tcl
+
+# Timing corners
+# Repair reads the slow and the fast corner together. The SRAM has a
+# typical view only, which serves both.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export HOLD_SLACK_MARGIN = 15
+export SKIP_REPORT_METRICS = 1
+
+# Clock tree
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(RSI_ROOT)/flow/lib/cts_prepare.tcl
+export POST_CTS_TCL = $(RSI_ROOT)/flow/lib/cts_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export RSI_FLOW_SDC = $(SDC_FILE)
+
+# Layout
+# The SRAM abstract has no layout of its own.
+export GDS_ALLOW_EMPTY = fakeram.*
+
+# Routing
+export FASTROUTE_TCL = $(RSI_ROOT)/flow/rsi_line_group/route.tcl

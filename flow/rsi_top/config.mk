@@ -23,7 +23,9 @@ RSI_PARTITION ?= views
 RSI_PARTITION_VIEWS ?= $(RSI_ROOT)/build/rsi_line_group/views
 ifeq ($(RSI_PARTITION),views)
 RSI_PARTITION_LEF = $(RSI_PARTITION_VIEWS)/rsi_line_group.lef
+RSI_PARTITION_GDS = $(RSI_PARTITION_VIEWS)/rsi_line_group.gds
 RSI_PARTITION_LIB = $(RSI_PARTITION_VIEWS)/rsi_line_group_WC.lib
+RSI_PARTITION_FAST_LIB = $(RSI_PARTITION_VIEWS)/rsi_line_group_BC.lib
 else ifeq ($(RSI_PARTITION),stub)
 export SYNTH_BLACKBOXES = rsi_line_group
 else
@@ -55,3 +57,28 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(RSI_ROOT)/flow/rsi_top/place.tcl
 export POST_DETAIL_PLACE_TCL = $(RSI_ROOT)/flow/lib/repair_placed.tcl
+
+# Timing corners
+# Repair reads the slow and the fast corner together, each with the
+# partition's view of that corner. The SRAM has a typical view only.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib \
+  $(RSI_PARTITION_FAST_LIB)
+export HOLD_SLACK_MARGIN = 15
+export SKIP_REPORT_METRICS = 1
+
+# Clock tree
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(RSI_ROOT)/flow/lib/cts_prepare.tcl
+export POST_CTS_TCL = $(RSI_ROOT)/flow/lib/cts_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export RSI_FLOW_SDC = $(SDC_FILE)
+
+# Routing
+export FASTROUTE_TCL = $(RSI_ROOT)/flow/rsi_top/route.tcl
+
+# Layout
+# The SRAM abstract has no layout of its own.
+export GDS_ALLOW_EMPTY = fakeram.*
+export ADDITIONAL_GDS = $(RSI_PARTITION_GDS)

@@ -1,0 +1,100 @@
+# Timing ECO on the routed database
+# With RSI_ECO_STEP = extract, extracts 5_3_routed.odb, the routed and
+# filled block, and notes whether timing misses. With repair, it repairs the
+# misses on those parasitics, routes the changed nets again and writes
+# 5_route.odb for the final stage.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_routed.odb 5_route.sdc
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Read the constraints with the tree built, and free scan_en so that the
+# shift paths into SI are repaired too
+set ::clock_tree_built 1
+read_sdc $::env(RSI_FLOW_SDC)
+unset_case_analysis [get_ports scan_en]
+
+# Extract in a session of its own, because extraction drops the router's
+# patches from the database in memory
+set spef $::env(RESULTS_DIR)/5_3_routed.spef
+if {$::env(RSI_ECO_STEP) eq "extract"} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    puts [format "ECO %s: setup %.1f ps, hold %.1f ps" $corner \
+      [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
+  }
+  set hold_margin $::env(RSI_ECO_HOLD_MARGIN)
+  set needed [expr {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < $hold_margin}]
+  set flag [open $::env(RESULTS_DIR)/5_3_eco_needed w]
+  puts $flag $needed
+  close $flag
+  exit
+}
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+  puts [format "ECO %s on the extracted parasitics: setup %.1f ps, hold %.1f ps" $corner \
+    [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
+}
+set hold_margin $::env(RSI_ECO_HOLD_MARGIN)
+
+# Record every cell's master and place before the repair
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Repair with the fillers out of the way
+remove_fillers
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin -verbose
+repair_timing -setup -verbose
+
+# Legalize only the new and resized cells
+set unchanged {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+  if {[lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend unchanged $inst
+  }
+}
+detailed_placement
+foreach inst $unchanged {
+  $inst setPlacementStatus PLACED
+}
+
+# Take the wires off every net of a new, resized or moved cell
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 941 "ECO changed [dict size $touched] nets."
+if {[dict size $touched] == 0} {
+  utl::info FLW 942 "Nothing to route again, the routed database stands."
+  exit
+}
+global_route -end_incremental
+
+# Route the changed nets and fill again
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
