@@ -130,3 +130,9 @@ scheme = "qualified"
 from = ["u_ring.g_partition.ring_q", "u_ring.g_partition.ring_n", "u_ring.g_partition.ring_depth", "u_ring.g_partition.ring_branches"]
 to = ["u_ring.cfg_q", "u_ring.cfg_n", "u_ring.cfg_il_depth", "u_ring.cfg_il_branches"]
 reason = "a line's configuration is copied into clk_core only while its synchronized enable is high and the line is drained and inactive, and the ring node ignores writes to it while the line is active (RSI block interface, sections Enabling and reconfiguring a line, and the collision table)"
+
+[[crossing]]
+scheme = "other"
+from = ["u_ring.g_partition.ring_depth"]
+to = ["scan_out"]
+reason = "the last scan chain ends on clk_ring flops, and scan_out carries the chain only in shift mode, where every flop runs on scan_clk; in functional mode scan_out is a false path"

@@ -66,30 +66,76 @@ read_sdc $::env(RSI_FLOW_SDC)
 # Free scan_en so that the shift paths into SI get hold repair too
 unset_case_analysis [get_ports scan_en]
 
+# Time the scan inputs against clk_core as shift mode times them against
+# scan_clk, so that the paths from scan_in to the first SI get hold repair
+set scan_inputs [get_ports {scan_in[*]}]
+unset_case_analysis $scan_inputs
+set_input_delay {*}[at_mean_arrival clk_core] -min 0 $scan_inputs
+set_input_delay {*}[at_mean_arrival clk_core] -max 0 $scan_inputs
+
 estimate_parasitics -placement
 
 # Delay the clk_ring tree to the mean arrival of the clk_core registers
 # In shift mode both trees carry scan_clk. The ring tree is small and
 # early, so its flops shift and drive ring_out_* ahead of the core flops
 # and miss hold against them. Buffers go in at the ring tree's root until
-# its mean arrival at the slow corner is within 15 ps of clk_core's.
+# its mean late arrival is within 15 ps of clk_core's.
 set ring_root [lindex [lsearch -all -inline [lmap inst [$block getInsts] {$inst getName}] clkbuf_0_clk_ring*] 0]
 if {$ring_root eq ""} {
   utl::error FLW 925 "No root buffer of the clk_ring tree"
 }
 set root_pin [[$block findInst $ring_root] findITerm A]
 lassign [$root_pin getAvgXY] found root_x root_y
-set core_mean [mean_clock_arrival clk_core slow]
-for {set added 0} {$added < 24} {incr added} {
-  set ring_mean [mean_clock_arrival clk_ring slow]
-  if {$ring_mean >= $core_mean - 15.0} break
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [[$root_pin getNet] getName] \
-    -load_pins [list $ring_root/A] -location [list [ord::dbu_to_microns $root_x] [ord::dbu_to_microns $root_y]] \
-    -buffer_name ring_delay_$added -net_name ring_delay_net_$added
-  estimate_parasitics -placement
+# Mean late arrival at the register clock pins of a clock, at the slow
+# corner, which dominates the late arrival. The signoff proc
+# mean_clock_arrival gives the same difference between clocks within 10 ps
+# but takes minutes at the top.
+proc rsi_mean_latency {clock} {
+  sta::worst_slack_cmd max
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL"} continue
+    set total [expr {$total + [$path arrival]}]
+    incr count
+  }
+  if {$count == 0} {
+    utl::error FLW 927 "No register of $clock has a clock arrival"
+  }
+  return [sta::time_sta_ui [expr {$total / $count}]]
 }
-utl::info FLW 926 [format "clk_ring tree: %d delay buffers, mean arrival %.1f ps against clk_core %.1f ps at SS" \
-  $added [mean_clock_arrival clk_ring slow] $core_mean]
+
+set core_mean [rsi_mean_latency clk_core]
+set ring_mean [rsi_mean_latency clk_ring]
+set ::rsi_ring_added 0
+
+# Add one buffer to learn its delay, then the rest in one step, then trim
+proc rsi_ring_delay {count root_pin root_x root_y} {
+  set ring_root [[$root_pin getInst] getName]
+  for {set i 0} {$i < $count} {incr i} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [[$root_pin getNet] getName] \
+      -load_pins [list $ring_root/A] -location [list [ord::dbu_to_microns $root_x] [ord::dbu_to_microns $root_y]] \
+      -buffer_name ring_delay_$::rsi_ring_added -net_name ring_delay_net_$::rsi_ring_added
+    incr ::rsi_ring_added
+  }
+  estimate_parasitics -placement
+  return [rsi_mean_latency clk_ring]
+}
+if {$ring_mean < $core_mean - 15.0} {
+  set first [rsi_ring_delay 1 $root_pin $root_x $root_y]
+  set step [expr {max($first - $ring_mean, 5.0)}]
+  set ring_mean $first
+  set more [expr {int(ceil(($core_mean - 15.0 - $ring_mean) / $step))}]
+  if {$more > 0} {
+    set ring_mean [rsi_ring_delay [expr {min($more, 40)}] $root_pin $root_x $root_y]
+  }
+  while {$ring_mean < $core_mean - 15.0 && $::rsi_ring_added < 48} {
+    set ring_mean [rsi_ring_delay 1 $root_pin $root_x $root_y]
+  }
+}
+utl::info FLW 926 [format "clk_ring tree: %d delay buffers, mean late arrival %.1f ps against clk_core %.1f ps" \
+  $::rsi_ring_added $ring_mean $core_mean]
 
 report_worst_slack -max
 report_worst_slack -min
