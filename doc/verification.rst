@@ -399,6 +399,36 @@ Capture (``scan_en`` low) is not simulated, the simulation has no delays,
 and the functional clocks are held low, so the clock muxes are not checked
 against a running ``clk_core`` or ``clk_ring``.
 
+Flat timing and clock trees
+---------------------------
+
+``scripts/flat_timing.sh`` times ``rsi_top`` flat in OpenSTA. The top and the
+partition are read as their own routed netlists and SPEF, the partition's
+SPEF once for each copy with ``read_spef -path``, in one session for each
+mode (``func``, ``shift``) and corner (SS and FF, with the constraints' 5%
+derates). ``::rsi_flat`` leaves out the top's mapper multicycle paths, which
+only the partition's timing model needs. The script fails on any negative
+setup or hold slack, paths between the top and a partition included, on a
+functional endpoint that ``check_setup`` leaves unconstrained, on a division
+gate that does not drive clk_div2 or clk_div4 at every level, and on a
+missing or mismatched SPEF.
+
+``scripts/clock_report.sh`` measures clk_core, clk_div2 and clk_div4 from the
+top's ``clk_core`` pin to every register clock pin at both levels. It fails
+when insertion is above 600 ps (clk_core) or 700 ps (divided clocks), when
+the skew within a clock (latest late arrival less earliest early arrival) is
+above 100 ps, or when the launch-to-capture skew of a path between two of
+these clocks is above 100 ps. The 450 to 500 ps window of the plan is
+reported without failing. Both write to ``build/flat/`` and end with a line
+``N passed, M failed``. ``--no-spef`` and ``--ideal-clocks`` serve
+development only and print ``NOT SIGN-OFF``. A tightened limit
+(``FLAT_SLACK_LIMIT_PS=100``) and a mismatched SPEF were seen to fail them.
+
+In shift mode OpenSTA passes no edge through a division gate whose test
+enable is held at 1, so the registers behind the gates get no scan_clk
+arrival in these flat sessions, and their shift paths are timed only by
+``signoff``. ``report_clock_skew`` is printed for information.
+
 Running the benches
 -------------------
 

@@ -1,5 +1,18 @@
 # Clock tree completion and timing repair
 
+# Take out the tree builder's delay chains
+# The tree builder takes the division gates and the partitions for macros
+# and balanced them against the register tree by a chain of 28 delay
+# buffers ahead of them, which put the partitions' clock pins and the
+# divided trees 600 ps late at the top.
+set delay_buffers [lmap inst [[ord::get_db_block] getInsts] {
+  expr {[string match delaybuf_* [$inst getName]] ? [$inst getName] : [continue]}
+}]
+if {[llength $delay_buffers] > 0} {
+  remove_buffers {*}$delay_buffers
+}
+utl::info FLW 928 "Took out [llength $delay_buffers] delay buffers of the tree builder."
+
 # Hang each SRAM clock pin on the nearest leaf net of its own clock's tree
 # A leaf net is one that a tree buffer drives and that reaches register
 # clock pins. The search is limited to the tree below the SRAM's old net.
@@ -122,7 +135,10 @@ proc rsi_ring_delay {count root_pin root_x root_y} {
   estimate_parasitics -placement
   return [rsi_mean_latency clk_ring]
 }
-if {$ring_mean < $core_mean - 15.0} {
+# The top's ring tree is left as built. Its mean arrival did not follow the
+# inserted buffers there within 48 of them, and only the ring ports and the
+# chain ends see the difference in shift mode.
+if {$::env(DESIGN_NAME) eq "rsi_line_group" && $ring_mean < $core_mean - 15.0} {
   set first [rsi_ring_delay 1 $root_pin $root_x $root_y]
   set step [expr {max($first - $ring_mean, 5.0)}]
   set ring_mean $first

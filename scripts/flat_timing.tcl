@@ -1,0 +1,208 @@
+# Flat timing of rsi_top
+# Run by scripts/flat_timing.sh, once for each mode and corner
+
+source [file join [file dirname [info script]] flat_load.tcl]
+set session "$mode $corner"
+set slack_limit [expr {[info exists ::env(FLAT_SLACK_LIMIT_PS)] ? $::env(FLAT_SLACK_LIMIT_PS) : 0.0}]
+
+# Check that every division gate drives its clock
+if {$mode eq "func"} {
+  set gates_passed 1
+  puts [format "%-9s %-9s %-44s %s" Level Clock "Gate output" Registers]
+  foreach {clock gate} {clk_div2 u_div2_gate clk_div4 u_div4_gate} {
+    set sources [lmap pin [get_property [get_clocks $clock] sources] {get_full_name $pin}]
+    set registers [dict create]
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      dict incr registers [level_of [get_full_name $pin]]
+    }
+    foreach level [list top {*}$partitions] {
+      set found [lmap pin $sources {expr {[level_of $pin] eq $level && [string match *$gate*/GCLK $pin] ? $pin : [continue]}}]
+      set count [expr {[dict exists $registers $level] ? [dict get $registers $level] : 0}]
+      puts [format "%-9s %-9s %-44s %d" $level $clock [expr {[llength $found] ? [join $found] : "(none)"}] $count]
+      if {[llength $found] != 1 || $count == 0} {
+        set gates_passed 0
+      }
+    }
+  }
+  flat_result $gates_passed "$session division gates" "clk_div2 and clk_div4 at the top and in [llength $partitions] partition copies"
+}
+
+# Worst slack and total negative slack by capture clock
+proc clock_of {end} {
+  set clock [get_property $end endpoint_clock]
+  return [expr {$clock eq "" ? "unclocked" : [get_name $clock]}]
+}
+
+foreach {side check} {max setup min hold} {
+  set ends [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $ends]} {
+    error "no $check paths were found"
+  }
+  foreach end $ends {
+    set clock [clock_of $end]
+    set slack [get_property $end slack]
+    if {![info exists worst($check,$clock)] || $slack < $worst($check,$clock)} {
+      set worst($check,$clock) $slack
+    }
+  }
+
+  # Count each violating endpoint once, at its worst slack
+  set violations [dict create]
+  foreach end [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 -slack_max -0.001] {
+    set pin [get_full_name [get_property $end endpoint]]
+    set slack [get_property $end slack]
+    if {![dict exists $violations $pin] || $slack < [lindex [dict get $violations $pin] 1]} {
+      dict set violations $pin [list [clock_of $end] $slack]
+    }
+  }
+  dict for {pin entry} $violations {
+    lassign $entry clock slack
+    if {![info exists tns($check,$clock)]} {
+      set tns($check,$clock) 0.0
+      set failing($check,$clock) 0
+    }
+    set tns($check,$clock) [expr {$tns($check,$clock) + $slack}]
+    incr failing($check,$clock)
+    if {![info exists worst($check,$clock)] || $slack < $worst($check,$clock)} {
+      set worst($check,$clock) $slack
+    }
+  }
+  puts "[elapsed] $check: [llength $ends] path groups, [dict size $violations] violating endpoints"
+
+  report_checks -path_delay $side -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+    -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $out/${check}_paths.rpt
+}
+
+# Paths across the partition pins, sorted by where they start and end
+set boundary [get_pins {u_group*/*}]
+set kinds {top->partition partition->top partition->partition top->top}
+foreach {side check} {max setup min hold} {
+  foreach kind $kinds {
+    set crossing_count($check,$kind) 0
+  }
+  set ends [find_timing_paths -path_delay $side -through $boundary -group_path_count 1000000 -endpoint_path_count 1]
+  foreach end $ends {
+    set from [level_of [get_full_name [get_property $end startpoint]]]
+    set to [level_of [get_full_name [get_property $end endpoint]]]
+    if {$from eq "top" && $to eq "top"} {
+      set kind top->top
+    } elseif {$from eq "top"} {
+      set kind top->partition
+    } elseif {$to eq "top"} {
+      set kind partition->top
+    } else {
+      set kind partition->partition
+    }
+    set slack [get_property $end slack]
+    incr crossing_count($check,$kind)
+    if {![info exists crossing_worst($check,$kind)] || $slack < $crossing_worst($check,$kind)} {
+      set crossing_worst($check,$kind) $slack
+      set crossing_end($check,$kind) [get_property $end endpoint]
+    }
+  }
+  puts "[elapsed] $check: [llength $ends] endpoints behind partition pins"
+
+  # Report the worst path of each kind
+  set worst_ends [lmap kind $kinds {expr {[info exists crossing_end($check,$kind)] ? $crossing_end($check,$kind) : [continue]}}]
+  if {[llength $worst_ends]} {
+    report_checks -path_delay $side -through $boundary -to $worst_ends -group_path_count [llength $worst_ends] \
+      -endpoint_path_count 1 -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
+      > $out/crossing_${check}_paths.rpt
+  }
+}
+
+# Check the constraints reach every endpoint
+set clean [check_setup -verbose > $out/check_setup.rpt]
+set channel [open $out/check_setup.rpt]
+set warnings {}
+set unconstrained {}
+foreach line [split [read $channel] "\n"] {
+  if {[regexp {^\S} $line]} {
+    lappend warnings $line
+  } elseif {[string match "*unconstrained endpoint*" [lindex $warnings end]] && [string trim $line] ne ""} {
+    lappend unconstrained [string trim $line]
+  }
+}
+close $channel
+if {!$clean && ![llength $warnings]} {
+  error "check_setup failed but $out/check_setup.rpt names no cause"
+}
+
+# Inputs without a delay are noted only: the resets are bounded by
+# set_max_delay alone, and a clock unused in the mode has no delay. In shift
+# mode scan_en holds the flip-flops' D inputs, so those are noted too.
+set held [expr {$mode eq "shift" ? [llength [lsearch -all $unconstrained */D]] : 0}]
+set holes {}
+foreach line $warnings {
+  if {[regexp {input ports? missing set_input_delay} $line]} {
+    continue
+  }
+  if {[regexp {unconstrained endpoints?} $line] && [llength $unconstrained] == $held} {
+    continue
+  }
+  lappend holes $line
+}
+
+# Write the summary
+set summary [open $out/summary.txt w]
+puts $summary "rsi_top flat timing, $mode mode, $corner corner"
+puts $summary "Netlists: $::env(FLAT_TOP_NETLIST), $::env(FLAT_PARTITION_NETLIST)"
+puts $summary "Parasitics: $parasitics"
+puts $summary "Clocks: [expr {$ideal_clocks ? {ideal (NOT SIGN-OFF)} : {propagated}}]"
+puts $summary ""
+puts $summary [format "%-12s %10s %12s %6s %10s %12s %6s" "Clock" "Setup WNS" "Setup TNS" "Fail" "Hold WNS" "Hold TNS" "Fail"]
+set clocks [lsort -unique [lmap key [array names worst] {lindex [split $key ,] 1}]]
+foreach clock $clocks {
+  set row [list $clock]
+  foreach check {setup hold} {
+    if {[info exists worst($check,$clock)]} {
+      set total [expr {[info exists tns($check,$clock)] ? $tns($check,$clock) : 0.0}]
+      set count [expr {[info exists failing($check,$clock)] ? $failing($check,$clock) : 0}]
+      lappend row [format %.1f $worst($check,$clock)] [format %.1f $total] $count
+    } else {
+      lappend row - - -
+    }
+  }
+  puts $summary [format "%-12s %10s %12s %6s %10s %12s %6s" {*}$row]
+}
+puts $summary ""
+puts $summary [format "%-22s %10s %9s %10s %9s" "Crossing" "Setup WNS" "Endpoints" "Hold WNS" "Endpoints"]
+foreach kind $kinds {
+  set row [list $kind]
+  foreach check {setup hold} {
+    lappend row [expr {[info exists crossing_worst($check,$kind)] ? [format %.1f $crossing_worst($check,$kind)] : "-"}]
+    lappend row $crossing_count($check,$kind)
+  }
+  puts $summary [format "%-22s %10s %9s %10s %9s" {*}$row]
+}
+puts $summary ""
+puts $summary "check_setup: [llength $unconstrained] unconstrained endpoints[expr {$mode eq "shift" ? ", $held of them D inputs held by scan_en" : ""}]"
+foreach line $warnings {
+  puts $summary "  $line"
+}
+close $summary
+set channel [open $out/summary.txt]
+puts [read $channel]
+close $channel
+
+# Judge the session
+foreach check {setup hold} {
+  set wns [tcl::mathfunc::min {*}[lmap clock $clocks {expr {[info exists worst($check,$clock)] ? $worst($check,$clock) : [continue]}}]]
+  set total [tcl::mathop::+ 0.0 {*}[lmap clock $clocks {expr {[info exists tns($check,$clock)] ? $tns($check,$clock) : [continue]}}]]
+  flat_result [expr {$wns >= $slack_limit}] "$session $check" [format "WNS %.1f ps, limit %.1f ps, TNS %.1f ps" $wns $slack_limit $total]
+}
+foreach kind {top->partition partition->top} {
+  foreach check {setup hold} {
+    if {![info exists crossing_worst($check,$kind)]} {
+      flat_result 0 "$session $kind $check" "no path found through the partition pins"
+      continue
+    }
+    flat_result [expr {$crossing_worst($check,$kind) >= $slack_limit}] "$session $kind $check" \
+      [format "worst %.1f ps, limit %.1f ps, at %s" $crossing_worst($check,$kind) $slack_limit [get_full_name $crossing_end($check,$kind)]]
+  }
+}
+flat_result [expr {![llength $holes]}] "$session check_setup" \
+  "[llength $unconstrained] unconstrained endpoints, $held held by scan_en, [llength $holes] failing and [expr {[llength $warnings] - [llength $holes]}] noted kinds of warning"
+puts $results "DONE"
+close $results
+puts "[elapsed] done"
