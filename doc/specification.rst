@@ -501,6 +501,19 @@ about 95 ps of skew less the common-path credit, which meets the 100 ps
 limit within each clock and across every path that crosses a ratio,
 including paths between levels.
 
+As built in the first full pass, the trees come from the flow's tree
+builder, not from this plan, and miss it at the top. In the partition the
+registers' mean clk_core arrival is 237 ps at SS from the partition pin
+(signoff figure, with derate), inside the 240 ps segment, with 86 ps of
+skew. At the top the tree builder takes the test mux's loads apart into a
+tree for the partitions and the division gates and one for the registers,
+and moves each division gate to the middle of its own registers. The
+clk_div2 tree, with 6,414 registers over the west half of the die, then ends
+about 800 ps after the clk_core pin at SS, about 260 ps after the top's
+clk_core and clk_div4 registers, and the partitions' pins are reached at
+320 to 446 ps. The clock report of the routed top gives the measured
+insertion and skew, and the misses are listed as open.
+
 Power grid
 ----------
 

@@ -255,7 +255,7 @@ foreach inst [$block getInsts] {
 # buffers and inverter pairs, searching breadth first
 proc next_on_chain {start} {
   set frontier [list $start]
-  for {set depth 0} {$depth < 6 && [llength $frontier]} {incr depth} {
+  for {set depth 0} {$depth < 24 && [llength $frontier]} {incr depth} {
     set next_frontier {}
     foreach net $frontier {
       foreach iterm [$net getITerms] {

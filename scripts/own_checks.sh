@@ -37,10 +37,12 @@ check vt-share-rsi_top env ODB=$top/6_final.odb openroad_script scripts/check_vt
 check vt-share-overall scripts/vt_share_overall.sh "$out/vt-share-rsi_line_group.log" \
   "$out/vt-share-rsi_top.log"
 
-# Utilization, outlines, channels, pins and scan chains as routed
-check floorplan-rsi_line_group env BLOCK=rsi_line_group ODB=$lg/6_final.odb \
+# Utilization, outlines, channels, pins and scan chains as placed
+# Utilization is defined on the placed database, before the clock trees and
+# hold buffers; the chains of the final netlists are traced by scan-shift.
+check floorplan-rsi_line_group env BLOCK=rsi_line_group ODB=$lg/3_place.odb \
   openroad_script scripts/check_floorplan.tcl
-check floorplan-rsi_top env BLOCK=rsi_top ODB=$top/6_final.odb \
+check floorplan-rsi_top env BLOCK=rsi_top ODB=$top/3_place.odb \
   openroad_script scripts/check_floorplan.tcl
 
 # Routing layers

@@ -88,26 +88,23 @@ set_input_delay {*}[at_mean_arrival clk_core] -max 0 $scan_inputs
 
 estimate_parasitics -placement
 
-# Delay the clk_ring tree to the mean arrival of the clk_core registers
-# In shift mode both trees carry scan_clk. The ring tree is small and
-# early, so its flops shift and drive ring_out_* ahead of the core flops
-# and miss hold against them. Buffers go in at the ring tree's root until
-# its mean late arrival is within 15 ps of clk_core's.
-set ring_root [lindex [lsearch -all -inline [lmap inst [$block getInsts] {$inst getName}] clkbuf_0_clk_ring*] 0]
-if {$ring_root eq ""} {
-  utl::error FLW 925 "No root buffer of the clk_ring tree"
-}
-set root_pin [[$block findInst $ring_root] findITerm A]
-lassign [$root_pin getAvgXY] found root_x root_y
 # Mean late arrival at the register clock pins of a clock, at the slow
-# corner, which dominates the late arrival. The signoff proc
-# mean_clock_arrival gives the same difference between clocks within 10 ps
-# but takes minutes at the top.
-proc rsi_mean_latency {clock} {
+# corner, which dominates the late arrival. Registers of the clocks in
+# exclude are left out, because all_registers counts generated clocks' with
+# their master. The signoff proc mean_clock_arrival gives the same
+# difference between clocks within 10 ps but takes minutes at the top.
+proc rsi_mean_latency {clock {exclude {}}} {
   sta::worst_slack_cmd max
+  set skip {}
+  foreach other $exclude {
+    foreach pin [all_registers -clock $other -clock_pins] {
+      dict set skip [get_full_name $pin] 1
+    }
+  }
   set total 0.0
   set count 0
   foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[dict exists $skip [get_full_name $pin]]} continue
     set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
     if {$path eq "NULL"} continue
     set total [expr {$total + [$path arrival]}]
@@ -119,39 +116,45 @@ proc rsi_mean_latency {clock} {
   return [sta::time_sta_ui [expr {$total / $count}]]
 }
 
-set core_mean [rsi_mean_latency clk_core]
-set ring_mean [rsi_mean_latency clk_ring]
-set ::rsi_ring_added 0
+# Delay a tree at its root buffer until its registers' mean late arrival
+# is within 15 ps of a target. A BUFx4 adds about 22 ps, so most buffers go
+# in at once and a few more follow where the estimate fell short.
+proc rsi_delay_tree {root clock exclude target} {
+  set block [ord::get_db_block]
+  set root_inst [$block findInst $root]
+  if {$root_inst eq "NULL"} {
+    utl::error FLW 925 "No root buffer $root of the $clock tree"
+  }
+  set root_pin [$root_inst findITerm A]
+  lassign [$root_pin getAvgXY] found x y
+  set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  set mean [rsi_mean_latency $clock $exclude]
+  set added 0
+  set count [expr {int(ceil(($target - 15.0 - $mean) / 22.0))}]
+  while {$count > 0 && $added < 48} {
+    for {set i 0} {$i < $count} {incr i} {
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [[$root_pin getNet] getName] \
+        -load_pins [list $root/A] -location $location \
+        -buffer_name ${clock}_delay_$added -net_name ${clock}_delay_net_$added
+      incr added
+    }
+    estimate_parasitics -placement
+    set mean [rsi_mean_latency $clock $exclude]
+    set count [expr {$mean < $target - 15.0 ? 1 : 0}]
+  }
+  utl::info FLW 926 [format "%s tree: %d delay buffers, mean late arrival %.1f ps against %.1f ps" \
+    $clock $added $mean $target]
+}
 
-# Add one buffer to learn its delay, then the rest in one step, then trim
-proc rsi_ring_delay {count root_pin root_x root_y} {
-  set ring_root [[$root_pin getInst] getName]
-  for {set i 0} {$i < $count} {incr i} {
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [[$root_pin getNet] getName] \
-      -load_pins [list $ring_root/A] -location [list [ord::dbu_to_microns $root_x] [ord::dbu_to_microns $root_y]] \
-      -buffer_name ring_delay_$::rsi_ring_added -net_name ring_delay_net_$::rsi_ring_added
-    incr ::rsi_ring_added
-  }
-  estimate_parasitics -placement
-  return [rsi_mean_latency clk_ring]
+# Delay the partition's ring tree to its core tree
+# In shift mode the ring and core trees both carry scan_clk, and the small,
+# early ring tree made ring flops miss hold against core flops. The top's
+# trees are left as built. Delaying its clk_core and clk_div4 trees to its
+# clk_div2 tree made the partitions' mapper outputs miss output hold at the
+# top's ports by 355 ps instead.
+if {$::env(DESIGN_NAME) eq "rsi_line_group"} {
+  rsi_delay_tree clkbuf_0_clk_ring clk_ring {} [rsi_mean_latency clk_core {clk_div2 clk_div4}]
 }
-# The top's ring tree is left as built. Its mean arrival did not follow the
-# inserted buffers there within 48 of them, and only the ring ports and the
-# chain ends see the difference in shift mode.
-if {$::env(DESIGN_NAME) eq "rsi_line_group" && $ring_mean < $core_mean - 15.0} {
-  set first [rsi_ring_delay 1 $root_pin $root_x $root_y]
-  set step [expr {max($first - $ring_mean, 5.0)}]
-  set ring_mean $first
-  set more [expr {int(ceil(($core_mean - 15.0 - $ring_mean) / $step))}]
-  if {$more > 0} {
-    set ring_mean [rsi_ring_delay [expr {min($more, 40)}] $root_pin $root_x $root_y]
-  }
-  while {$ring_mean < $core_mean - 15.0 && $::rsi_ring_added < 48} {
-    set ring_mean [rsi_ring_delay 1 $root_pin $root_x $root_y]
-  }
-}
-utl::info FLW 926 [format "clk_ring tree: %d delay buffers, mean late arrival %.1f ps against clk_core %.1f ps" \
-  $::rsi_ring_added $ring_mean $core_mean]
 
 report_worst_slack -max
 report_worst_slack -min

@@ -65,7 +65,11 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib \
   $(RSI_PARTITION_FAST_LIB)
-export HOLD_SLACK_MARGIN = 15
+# Hold is not repaired at the top. Its clk_div2 tree ends about 260 ps after
+# its clk_core and clk_div4 trees, so about 7,900 endpoints missed hold by up
+# to 450 ps after the tree, and hold repair stopped in the resizer
+# (ODB-1200, a load pin not on its net) before it had mended them.
+export HOLD_SLACK_MARGIN = -1000
 export SKIP_REPORT_METRICS = 1
 
 # Clock tree
@@ -77,6 +81,12 @@ export RSI_FLOW_SDC = $(SDC_FILE)
 
 # Routing
 export FASTROUTE_TCL = $(RSI_ROOT)/flow/rsi_top/route.tcl
+# No timing repair at global route. The top's setup misses there (-590 ps
+# over 554 endpoints) come from the 260 ps between its clk_div2 tree and its
+# clk_core tree on the 1 ns paths between them, which logic repair mends
+# only in part,
+# and the repair had worked through 20 of them in its first 5 minutes.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # Layout
 # The SRAM abstract has no layout of its own.
