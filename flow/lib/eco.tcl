@@ -25,6 +25,13 @@ if {$::env(RSI_ECO_STEP) eq "extract"} {
   }
   set hold_margin $::env(RSI_ECO_HOLD_MARGIN)
   set needed [expr {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < $hold_margin}]
+
+  # A block whose flow leaves hold unrepaired (a negative HOLD_SLACK_MARGIN)
+  # gets its report here but no ECO
+  if {$::env(HOLD_SLACK_MARGIN) < 0} {
+    utl::info FLW 943 "Timing repair is off for $::env(DESIGN_NAME), no ECO."
+    set needed 0
+  }
   set flag [open $::env(RESULTS_DIR)/5_3_eco_needed w]
   puts $flag $needed
   close $flag
