@@ -429,6 +429,28 @@ enable is held at 1, so the registers behind the gates get no scan_clk
 arrival in these flat sessions, and their shift paths are timed only by
 ``signoff``. ``report_clock_skew`` is printed for information.
 
+Own checks of the routed levels
+-------------------------------
+
+``make own-checks`` runs every script above with the SLVT share, floorplan,
+routing layer and feed point checks. On the first full pass they were run
+one by one on the routed databases, netlists and SPEF of both levels, not
+yet as one ``make own-checks``:
+
+========================  ======  =============================================
+Check                     Result  Figure
+========================  ======  =============================================
+SLVT share                PASS    15.7% partition, 3.6% top, 12.4% overall
+Floorplan, as placed      PASS    partition 53.5%, gaps 11.72 and 11.88 um
+Routing layers            PASS    partition M1 to M6, top M1 to M7
+Feed points               PASS    552 points on each rail, on the M7 straps
+Phase, four-state         PASS    4 seeds; 4 runs
+Scan shift                PASS    24 chains, 76 synchronizer pairs consecutive
+Flat timing               FAIL    func SS setup -690.8 ps, hold -487.5 ps
+Clock report              FAIL    top clk_core 939 ps, clk_div2 1,160 ps mean at
+                                  SS without derate; ratio skew up to 406 ps
+========================  ======  =============================================
+
 Running the benches
 -------------------
 

@@ -27,13 +27,11 @@ check() {
   grep -E '^(PASS|FAIL|NOTE)' "$out/$name.log" | sed 's/^/    /'
 }
 
-openroad_script() {
-  openroad -exit -no_init -no_splash -threads 1 "$@"
-}
+openroad_script=(openroad -exit -no_init -no_splash -threads 1)
 
 # SLVT share of each level and of the whole block
-check vt-share-rsi_line_group env ODB=$lg/6_final.odb openroad_script scripts/check_vt_share.tcl
-check vt-share-rsi_top env ODB=$top/6_final.odb openroad_script scripts/check_vt_share.tcl
+check vt-share-rsi_line_group env ODB=$lg/6_final.odb "${openroad_script[@]}" scripts/check_vt_share.tcl
+check vt-share-rsi_top env ODB=$top/6_final.odb "${openroad_script[@]}" scripts/check_vt_share.tcl
 check vt-share-overall scripts/vt_share_overall.sh "$out/vt-share-rsi_line_group.log" \
   "$out/vt-share-rsi_top.log"
 
@@ -41,16 +39,16 @@ check vt-share-overall scripts/vt_share_overall.sh "$out/vt-share-rsi_line_group
 # Utilization is defined on the placed database, before the clock trees and
 # hold buffers; the chains of the final netlists are traced by scan-shift.
 check floorplan-rsi_line_group env BLOCK=rsi_line_group ODB=$lg/3_place.odb \
-  openroad_script scripts/check_floorplan.tcl
+  "${openroad_script[@]}" scripts/check_floorplan.tcl
 check floorplan-rsi_top env BLOCK=rsi_top ODB=$top/3_place.odb \
-  openroad_script scripts/check_floorplan.tcl
+  "${openroad_script[@]}" scripts/check_floorplan.tcl
 
 # Routing layers
 check layers-rsi_line_group scripts/check_layers.py $lg/6_final.def M6
 check layers-rsi_top scripts/check_layers.py $top/6_final.def M7
 
 # Supply feed points of the top
-check feed-points env ODB=$top/6_final.odb openroad_script scripts/feed_points.tcl
+check feed-points env ODB=$top/6_final.odb "${openroad_script[@]}" scripts/feed_points.tcl
 
 # Simulations
 check phase scripts/run_phase.sh

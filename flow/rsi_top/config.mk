@@ -84,8 +84,8 @@ export FASTROUTE_TCL = $(RSI_ROOT)/flow/rsi_top/route.tcl
 # No timing repair at global route. The top's setup misses there (-590 ps
 # over 554 endpoints) come from the 260 ps between its clk_div2 tree and its
 # clk_core tree on the 1 ns paths between them, which logic repair mends
-# only in part,
-# and the repair had worked through 20 of them in its first 5 minutes.
+# only in part, and the repair had worked through 20 of them in its first
+# 5 minutes.
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # Layout

@@ -9,84 +9,99 @@ four copies of one hardened partition, `rsi_line_group`, which serves four
 lines with its staging buffer, four convolutional interleavers in 256x64
 SRAMs and an output framer.
 
-![rsi_top placed](runs/rsi_top_place.png)
+![rsi_line_group routed](runs/rsi_line_group_final.png)
 
-The picture is the placed top (run `rsi_top_place_03`): the eight queue
-banks in facing pairs in the west, the four partitions in the east around
-the spine. It is not signed off.
+The picture is the routed partition `rsi_line_group` (metals M2 to M6 of
+its GDS, run `rsi_line_group_signoff_02`): the four interleaver SRAMs along
+the north edge with their pin channels, the staging buffer and framer below.
+The block is not signed off.
 
 ## Targets and results
 
-Figures come from commit `f7c9d07` and the runs named in `runs/runs.csv`.
-Placement figures are at SS (0.63 V, 100 C) with 5% OCV, the locked
-uncertainty and ideal clocks, before any clock tree. The SRAM views are
-typical-only, so every figure that rests on them is an estimate.
+The partition's figures come from its sign-off run 02 on the flow of commit
+`0eb9054` and RTL frozen at `badbd77` (`runs/signoff.csv`,
+`runs/rsi_line_group_signoff_02.rst`). The top's figures come from the runs
+named in the table: the routed top of `runs/rsi_top_route_01.rst` (flow of commit `b80f563`), signed off in separate `--only` groups, and the project's own scripts on the routed netlists and SPEF of both levels. Timing is at SS (0.63 V, 100 C) and FF
+with 5% OCV and extracted parasitics. The SRAM views are typical-only, so
+every figure that rests on them is an estimate.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
 | Throughput, sustained workload | at least 99% | 100.00% (bench run `workload`) | met in RTL simulation |
 | Same, a 16-entry DTU beside 8-entry ones | outside the full-rate condition | 92.04% (`workload +deep`) | recorded, see the specification |
-| Setup, rsi_line_group | slack at least 0 at SS | clk_core +70.1 ps, clk_div2 +488.8, clk_div4 +488.8, clk_ring +1837.7 (placed, run 05) | met at placement only |
-| Setup, rsi_top | slack at least 0 at SS | clk_core +0.1 ps, clk_div2 +8.3, clk_div4 +329.4, clk_ring +1702.2 (placed, run 03) | met at placement only |
-| Hold | slack at least 0 at SS and FF | +10.6 ps partition, +10.0 ps top at SS before the tree; FF not measured | open |
-| Insertion delay | 600 ps to clk_core sinks, 700 ps to divided sinks | not built | open |
-| Skew within a clock and across ratios | 100 ps | not built | open |
-| SLVT share | at most 25% of cells | 15.6% partition, 4.8% top (`make vt-share`) | met at placement |
-| Partition utilization | 53% | 53.1% (core 144.666 x 95.040 um) | met at placement |
-| Outlines | top 2:1, partition 1.5:1 | 500 x 250 um (2:1), 1.522:1 | met |
+| Setup, rsi_line_group | slack at least 0, func and shift, SS and FF | +76.4 ps (func SS), +6.9 ns (shift SS) | met |
+| Hold, rsi_line_group | slack at least 0 | func +35.2 / +9.0 ps (SS / FF); shift -20.0 ps at 2 scan inputs | open |
+| Setup, rsi_top | slack at least 0, func and shift, SS and FF | -690.8 ps (func SS, 1,160 endpoints), +26.5 ps (func FF), +1.9 ns (shift SS) | open |
+| Hold, rsi_top | slack at least 0 | -487.5 ps (SS), -450.9 ps (FF), up to 2,303 endpoints; no hold repair at the top in this pass | open |
+| Flat timing across the hierarchy | slack at least 0 | func SS setup -690.8 ps, hold -487.5 ps; FF setup +6.9 ps (`scripts/flat_timing.sh`) | open |
+| Insertion delay | 600 ps to clk_core sinks, 700 ps to divided sinks | partition 237 ps mean clk_core arrival from its own pin (signoff, SS); from the top's pin, without derate: top clk_core registers 939 ps mean, partition registers 561 to 1,065 ps, top clk_div2 registers 1,160 ps mean (`scripts/clock_report.sh`) | open |
+| Skew within a clock and across ratios | 100 ps | partition 86 ps (signoff); top 703 ps (signoff clock skew), clk_core sinks of both levels spread 656 ps, ratio crossings up to 406 ps (clock report, SS) | open |
+| SLVT share | at most 25% of cells, each level and overall | 15.7% partition, 3.6% top, 12.4% overall (routed, `scripts/check_vt_share.tcl`) | met |
+| Partition utilization | 53% as placed | 53.5% placed (57.1% routed, with the trees and 3,833 hold buffers) | met |
+| Outlines | top 2:1, partition 1.5:1 | 500 x 250 um (2:1), 146.826 x 97.2 um die, 1.52:1 core | met |
 | Channels between partitions | at most 12 um | 11.72 and 11.88 um | met |
-| Layers | partition M1 to M6, top M1 to M7 | set in the flow; not routed | open |
-| Static IR drop | 3% per rail (1% partition, 2% top) | not analysed | open |
-| Size, estimated | 25,000 cells per partition, 18,000 top | 29,178 and 47,277 logic cells, buffers and ties aside | recorded |
-| Mutants | 85% of 30, 70% of 20 in control logic | top 90% and 90%, partition 93% and 90% | met |
-| Coverage | 90% of lines and branches | top 100% and 98.9%, partition 100% and 97.0% | met |
+| Layers | partition M1 to M6, top M1 to M7 | partition routed on M1 to M6 (`scripts/check_layers.py`), top on M1 to M7 | met |
+| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.52%; top 2.02% on VSS (VDD within 2%), fed at 552 points of each rail | open (top VSS) |
+| DRC, LVS | clean | partition clean (signoff); top LVS clean, top DRC TOP_DRC_RESULT | TOP_DRC_STATE |
+| Size, estimated | 25,000 cells per partition, 18,000 top | 28,942 and 47,277 logic cells, buffers and ties aside | recorded |
+| Mutants | 85% of 30, 70% of 20 in control logic | partition 93% and 90%, top 90% and 90% | met |
+| Coverage | 90% of lines and branches | partition 100% and 97.0%, top 100% and 98.9% | met, in CI |
 | STAGE_DEPTH | 16 planned, 8 to 32 | 16 | set, see below |
-
 
 ## Status
 
-The design is not signed off. This landing carries the specification,
-the queue models, the full RTL at full size, the testbench, the constraints
-of both modes and the flow of both levels through placement.
+The RTL is frozen at commit `badbd77`. The design is not signed off. This
+landing takes both levels from placement through clock trees, routing, the
+ECO stage, fill and GDS, and writes the partition's views for each corner.
 
 Closed:
 
-* `signoff run --only lock,design,bench,mutants,coverage` passes at both levels,
-  with 12 bench runs (about 6 s in all) that cover the workload, random
-  mapper ready, replays and ageing, the queue models' counterexamples,
-  resets at their minimum length, alignment, configuration, RS vectors and
-  directed corner cases. Mutants caught: 27 of 30 and 18 of 20 at the top,
-  28 of 30 and 18 of 20 in the partition.
-* The queue models pass (`make model`: 15 passed, 0 failed), and each
-  faulted rule gives its counterexample.
-* The divider phase simulation passes on four seeds (`make phase`), and
-  fails with the division enables left high during a hold.
-* Both levels are placed on their designed floorplans within 5% of each
-  period, and the flow and floorplan checks pass.
+* The partition's sign-off run passes 25 checks: setup and hold in `func`
+  at SS, TT and FF, setup in `shift`, clocks, electrical, equivalence with
+  the scan chains held off, LVS, DRC, IR drop (0.52%), power, gate-level
+  simulation, bench, coverage and mutants. Its crossings passed once listed
+  (`--only crossings`).
+* The four-state reset bench (`make xprop`, in CI) passes at both levels
+  from a warm and a cold start. It found that the phase counters stayed
+  unknown after a power-on reset; they now load 0 in the last reset cycle
+  too (review row 21).
+* The scan shift simulation (`make scan-shift`) traces 4 chains in the
+  partition and 20 at the top and flushes a pattern through them; the
+  routed partition passes with its 12 synchronizer pairs consecutive, and a
+  broken chain fails.
+* The partition routes with no router marker and no global-route overflow.
 
 Open:
 
-* Mutants left alive: at the top, a sampling flag of the output framer's
-  word FIFO (`div4_seen`, no effect found at the ports), the phase counter's
-  reset value in a partition (corrected by the alignment pulse before any
-  port opens) and the second stage of the ring reset synchronizer; in the
-  control draw, two more. Both levels pass their bars.
-* Gate-level simulation, equivalence, crossings and everything
-  after placement (clock trees, routing, extraction, IR drop, DRC, LVS,
-  views for hand-off) are not run yet.
-* The top's placement shows 33.8% of the placer's congestion tiles over
-  capacity (run `rsi_top_place_03`). Global routing has not been run, so
-  whether the top routes on its 500 x 250 um outline is not known.
-* Flat timing across the hierarchy is not run. The top times the
-  partitions through views written against clk_core, with a multicycle of 4
-  on the mapper paths (specification, section Partition port budgets).
+* The top is routed to GDS with no router marker, but it is not closed.
+  Its clock trees are the tree builder's, not the plan's: the clk_div2 tree
+  (6,414 registers over the west half) ends about 260 ps after the top's
+  clk_core tree, and insertion from the top pin reaches 939 ps (clk_core) and
+  1,160 ps (clk_div2) at SS, against 600 and 700 ps. Setup misses by 690.8 ps
+  at SS on the clk_div2 to clk_core paths, and hold, which the top's flow
+  does not repair in this pass, by 487.5 ps. Every miss stands in
+  `signoff/pending` with its figure (`runs/rsi_top_route_01.rst`).
+* Top electrical: `test_mode` is unbuffered to the division gates and test
+  muxes (slew 2.74 ns), 4 clk_ring register clock pins see 662 ps of slew,
+  and the 16 scan inputs of the partition chains have no port buffer.
+* Top IR drop on VSS is 2.02% against its 2% share.
+* The top's sign-off ran as four `--only` groups in parallel, not as one
+  run; `goals` needs the bench figure of the function group and so errored
+  in its group, and `make signoff` has not yet run end to end at the top.
+* Partition shift-mode hold at `scan_in[1]`: -20.0 ps at 2 endpoints. The
+  clock tree stage now times the scan inputs for hold repair, but the
+  partition was not rebuilt with that change.
+* The ECO stage ran on both levels but has not been seen to repair a path:
+  the slack it reads after `read_spef` differs from that of its own
+  extraction, and `repair_timing` found no violation to mend.
+* Surviving mutants at the top: `div4_seen` in the output framer, a
+  partition phase counter's reset value, the ring reset synchronizer's
+  second stage.
 
 STAGE_DEPTH stays at 16. Each staging entry costs about 1,050 cells, so a
 depth of 8 would come nearer the 25,000-cell estimate, but at 8 entries the
 workload reaches only 89.20% (`scripts/sim_stage_depth.sh 8`), below the
-99% goal. The top is 2.6 times its estimate, mostly in the queue
-controller's window table and the transmit engine's request FIFOs.
-
+99% goal.
 
 ## Using the repository
 
@@ -98,13 +113,14 @@ need Debian's `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI checks: lock, design, bench, mutants and coverage at both levels, the phase simulation, the partition flow through global placement with its checks, the floorplan check, and `signoff run --early` at both levels (about 20 minutes) |
+| `make ci` | the CI checks: lock, design, bench, mutants and coverage at both levels, the phase and four-state simulations, the partition flow through global placement with its checks, the floorplan check, and `signoff run --early` at both levels (about 20 minutes) |
+| `make signoff` | both levels from a clean checkout to GDS and views, `signoff run` on the partition and then the top, and the own checks (hours, outside CI); `RECORD=1` renews `runs/signoff.csv` |
+| `make own-checks` | the project's own checks of the routed levels: SLVT share per level and overall, utilization, outlines, channels and pins as placed, routing layers, supply feed points, phase, four-state and scan shift simulations, flat timing and clock trees |
+| `make rsi_line_group-views`, `make rsi_top-gds` | each level's flow up to its views or GDS, stage by stage (`flow/flow.mk`) |
+| `make xprop`, `make scan-shift`, `make phase` | the four-state reset simulation, the scan shift simulation of the final netlists, the divider phase simulation |
+| `scripts/flat_timing.sh`, `scripts/clock_report.sh` | flat timing and the clock insertion and skew report across the hierarchy |
 | `make units` | the unit testbenches in `tb/units/` (not in CI) |
-| `make phase` | the divider phase simulation |
-| `make vt-share` | the SLVT share of both placed levels |
 | `make model` | the queue protocol models in `model/` (outside CI, about 10 minutes) |
-| `make rsi_line_group-place`, `make rsi_top-place` | synthesis to placement of each level |
-| `make rsi_line_group-timing`, `make rsi_top-timing` | placed timing reports |
 | `scripts/sim_stage_depth.sh DEPTH` | the workload at another staging depth |
 
 The test command is `make ci`. The documents are in `doc/`: the
