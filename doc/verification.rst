@@ -433,9 +433,9 @@ Own checks of the routed levels
 -------------------------------
 
 ``make own-checks`` runs every script above with the SLVT share, floorplan,
-routing layer and feed point checks. On the first full pass they were run
-one by one on the routed databases, netlists and SPEF of both levels, not
-yet as one ``make own-checks``:
+routing layer and feed point checks. On the first full pass it gave 11
+passed and 2 failed on the routed databases, netlists and SPEF of both
+levels (``runs/flat_timing_01.rst``):
 
 ========================  ======  =============================================
 Check                     Result  Figure

@@ -16,7 +16,7 @@ coverage, mutants                  PASS    lines 100%, branches 98.9%; mutants 9
 rtl, equiv, gatesim                PASS
 structure, crossings               PASS    after the entries were listed
 placement, grid, macros, routing   PASS    0 router markers
-lvs, power                         PASS
+lvs, power                         PASS    power 202 mW on the workload
 parasitics, corners, sdc,          PASS
 constrained, exceptions
 slack                              FAIL    setup -690.8 ps (func SS), hold -487.5 ps
@@ -26,8 +26,7 @@ electrical                         FAIL    test_mode unbuffered (2.74 ns slew), 
 ir                                 FAIL    VSS 2.02% (limit 2%), VDD within
 levels                             OPEN    the partition's run is OPEN
 goals                              ERROR   the bench figure comes from another group
-drc                                not     still running when this record was written
-                                   ended
+drc                                PASS    50 minutes at -j 3
 =================================  ======  ==========================================
 
 The timing misses come from the clock trees. Every path starts at the

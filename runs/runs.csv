@@ -7,3 +7,7 @@ rsi_line_group_place_04,rsi_line_group,placed,19.0,0,8.6,0.098,not routed,7304,c
 rsi_top_place_02,rsi_top,placed,-0.1,-0.1,9.6,0.0998,not routed,86940,die 500x250; clk_core +3.9 and clk_div2 -0.1 ps; partition gaps 11.72 and 11.88 um; mapper pins multicycle 4/3
 rsi_line_group_place_05,rsi_line_group,placed,70.1,0,10.6,0.098,not routed,7304,core 144.7x95.0; utilization 53%; interleaver write-back by constant lanes
 rsi_top_place_03,rsi_top,placed,0.1,0,10.0,0.193,not routed,86939,die 500x250; every clock met; views of partition run 05
+rsi_line_group_signoff_01,rsi_line_group,signed off,func met,0,-100.7 (shift),0,0,7772,first routed partition; shift hold from ring to core flops; crossings and scan port buffers missing
+rsi_line_group_signoff_02,rsi_line_group,signed off,76.4,0,-20.0 (shift),0,0,7772,flow of 0eb9054; run 03 of the same database ends SIGNOFF OPEN
+rsi_top_route_01,rsi_top,routed,94.9 (flow SS),0,-227.5 (flow SS),0,0,87068,trees as built by the tree builder; no hold repair; 0 router markers
+rsi_top_signoff_01,rsi_top,signed off in groups,-690.8,-194323,-487.5,0,0,87068,clk_div2 tree 260 ps after clk_core; IR VSS 2.02%

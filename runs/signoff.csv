@@ -27,6 +27,7 @@ rsi_top,hold_slack_ns,-0.487492
 rsi_top,max_delays_ns,2
 rsi_top,multicycles,7
 rsi_top,period_ns,1
+rsi_top,power_mw,201.999
 rsi_top,setup_slack_ns,-0.69076
 rsi_top,synth_cells,52716
 rsi_top,timed_endpoints,39966

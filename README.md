@@ -42,7 +42,7 @@ every figure that rests on them is an estimate.
 | Channels between partitions | at most 12 um | 11.72 and 11.88 um | met |
 | Layers | partition M1 to M6, top M1 to M7 | partition routed on M1 to M6 (`scripts/check_layers.py`), top on M1 to M7 | met |
 | Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.52%; top 2.02% on VSS (VDD within 2%), fed at 552 points of each rail | open (top VSS) |
-| DRC, LVS | clean | partition clean (signoff); top LVS clean, top DRC TOP_DRC_RESULT | TOP_DRC_STATE |
+| DRC, LVS | clean | partition clean (signoff); top LVS and DRC clean (signoff) | met |
 | Size, estimated | 25,000 cells per partition, 18,000 top | 28,942 and 47,277 logic cells, buffers and ties aside | recorded |
 | Mutants | 85% of 30, 70% of 20 in control logic | partition 93% and 90%, top 90% and 90% | met |
 | Coverage | 90% of lines and branches | partition 100% and 97.0%, top 100% and 98.9% | met, in CI |
@@ -70,6 +70,8 @@ Closed:
   routed partition passes with its 12 synchronizer pairs consecutive, and a
   broken chain fails.
 * The partition routes with no router marker and no global-route overflow.
+* `make own-checks` on the routed levels: 11 passed, 2 failed (flat timing
+  and the clock report, listed as open; `runs/flat_timing_01.rst`).
 
 Open:
 
