@@ -43,7 +43,7 @@ every figure that rests on them is an estimate.
 | Layers | partition M1 to M6, top M1 to M7 | partition routed on M1 to M6 (`scripts/check_layers.py`), top on M1 to M7 | met |
 | Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.52%; top 2.02% on VSS (VDD within 2%), fed at 552 points of each rail | open (top VSS) |
 | DRC, LVS | clean | partition clean (signoff); top LVS and DRC clean (signoff) | met |
-| Size, estimated | 25,000 cells per partition, 18,000 top | 28,942 and 47,277 logic cells, buffers and ties aside | recorded |
+| Size, estimated | 25,000 cells per partition, 18,000 top | 28,942 and 47,131 logic cells, buffers and ties aside (signoff) | recorded |
 | Mutants | 85% of 30, 70% of 20 in control logic | partition 93% and 90%, top 90% and 90% | met |
 | Coverage | 90% of lines and branches | partition 100% and 97.0%, top 100% and 98.9% | met, in CI |
 | STAGE_DEPTH | 16 planned, 8 to 32 | 16 | set, see below |
