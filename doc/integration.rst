@@ -89,7 +89,7 @@ Supplies
 
 The partition brings VDD and VSS up to horizontal M6 straps (0.288 um wide,
 5.4 um pitch), which are its supply pins. The top's vertical M7 straps
-(0.544 um wide, 10.8 um pitch) cross the whole die and are joined to the
+(0.544 um wide, 5.4 um pitch) cross the whole die and are joined to the
 partition straps and, through the M5 and M6 grid, to the M4 rails of the
 queue banks. The M7 straps are the top's supply pins. Feed them where the
 chip grid above reaches them, because the 3% static drop is split as 1% in
@@ -98,7 +98,7 @@ feed points.
 
 The top's drop is analysed with the chip grid's horizontal M8 straps taken
 every 21.6 um, so each M7 strap is fed at its crossings with them, every
-21.6 um along its length (552 points on each of VDD and VSS).
+21.6 um along its length (1,104 points on each of VDD and VSS).
 ``scripts/feed_points.tcl`` writes these points into the top's signoff
 configuration from the power grid and checks them against the routed
 database. A chip grid with wider M8 spacing must be analysed again.

@@ -152,11 +152,12 @@ rsi_top-gp: rsi_top-floorplan
 
 rsi_top-place: rsi_top-gp
 	$(call rsi_stage,rsi_top,$(top_work),place,gp,3_place.odb, \
-	  $(rsi_place_inputs),$(rsi_place_steps),$(top_settings))
+	  $(rsi_place_inputs) $(RSI_ROOT)/flow/rsi_top/repair_placed.tcl,$(rsi_place_steps),$(top_settings))
 
 rsi_top-cts: rsi_top-place
 	$(call rsi_stage,rsi_top,$(top_work),cts,place,4_cts.odb, \
-	  $(rsi_cts_inputs),$(rsi_cts_steps),$(top_settings))
+	  $(rsi_cts_inputs) $(addprefix $(RSI_ROOT)/flow/rsi_top/,cts_prepare.tcl clock_tree.tcl cts_finish.tcl) \
+	  $(lg_views)/rsi_line_group_WC.latency,$(rsi_cts_steps),$(top_settings))
 
 rsi_top-grt: rsi_top-cts
 	$(call rsi_stage,rsi_top,$(top_work),grt,cts,5_1_grt.odb, \

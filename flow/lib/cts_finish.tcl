@@ -1,5 +1,12 @@
 # Clock tree completion and timing repair
 
+# Lift the functional hold exceptions between clk_ring and the core clocks
+proc rsi_time_ring_crossings_for_hold {} {
+  set core_clocks [get_clocks {clk_core clk_div2 clk_div4}]
+  unset_path_exceptions -hold -from [get_clocks clk_ring] -to $core_clocks
+  unset_path_exceptions -hold -from $core_clocks -to [get_clocks clk_ring]
+}
+
 # Take out the tree builder's delay chains
 # The tree builder takes the division gates and the partitions for macros
 # and balanced them against the register tree by a chain of 28 delay
@@ -78,6 +85,12 @@ read_sdc $::env(RSI_FLOW_SDC)
 
 # Free scan_en so that the shift paths into SI get hold repair too
 unset_case_analysis [get_ports scan_en]
+
+# Time the ring crossings for hold as shift mode does
+# In shift mode clk_ring and the core clocks are all scan_clk, so a path
+# between them is a hold path there, while the functional constraints
+# exclude it. Both clocks rise at 0 here, as scan_clk does on both trees.
+rsi_time_ring_crossings_for_hold
 
 # Time the scan inputs against clk_core as shift mode times them against
 # scan_clk, so that the paths from scan_in to the first SI get hold repair

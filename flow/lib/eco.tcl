@@ -12,6 +12,18 @@ set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
 read_sdc $::env(RSI_FLOW_SDC)
 unset_case_analysis [get_ports scan_en]
+# In shift mode clk_ring and the core clocks are all scan_clk, so the ring
+# crossings are hold paths there: time them for hold here too.
+set core_clocks [get_clocks {clk_core clk_div2 clk_div4}]
+unset_path_exceptions -hold -from [get_clocks clk_ring] -to $core_clocks
+unset_path_exceptions -hold -from $core_clocks -to [get_clocks clk_ring]
+# Shift mode times the ring inputs against scan_clk at the core registers'
+# mean arrival, and the ring tree is not exactly as late as the core tree at
+# every corner, so their hold is checked against clk_core here as well.
+set ring_inputs [get_ports -quiet {ring_in_*}]
+if {[llength $ring_inputs] > 0} {
+  set_input_delay {*}[at_mean_arrival clk_core] -min 0 -add_delay $ring_inputs
+}
 
 # Extract in a session of its own, because extraction drops the router's
 # patches from the database in memory

@@ -35,3 +35,29 @@ if {$corner eq "WC"} {
     write_spef $views/$name.spef
   }
 }
+
+# Mean late clock arrival at the register clock pins, from the clk_core pin
+# The top's clock tree stage balances its own sinks against the partition's
+# clock pins plus this figure. Every register of the partition is on the
+# clk_core tree, the divided clocks included; clk_ring registers are not.
+set ring {}
+foreach pin [all_registers -clock clk_ring -clock_pins] {
+  dict set ring [get_full_name $pin] 1
+}
+sta::worst_slack_cmd max
+set total 0.0
+set count 0
+foreach pin [all_registers -clock_pins] {
+  if {[dict exists $ring [get_full_name $pin]]} continue
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path eq "NULL"} continue
+  set total [expr {$total + [$path arrival]}]
+  incr count
+}
+if {$count == 0} {
+  utl::error FLW 940 "No register clock pin of $name has a clock arrival"
+}
+set latency [open $views/${name}_$corner.latency w]
+puts $latency [format "# Mean late clock arrival at %d register clock pins from the clk_core pin, %s, written by flow/lib/write_views.tcl" $count $corner]
+puts $latency [format "%.1f" [sta::time_sta_ui [expr {$total / $count}]]]
+close $latency

@@ -20,7 +20,7 @@ export SDC_FILE = $(RSI_ROOT)/constraints/rsi_top.func.sdc
 
 # Partition model
 RSI_PARTITION ?= views
-RSI_PARTITION_VIEWS ?= $(RSI_ROOT)/build/rsi_line_group/views
+export RSI_PARTITION_VIEWS ?= $(RSI_ROOT)/build/rsi_line_group/views
 ifeq ($(RSI_PARTITION),views)
 RSI_PARTITION_LEF = $(RSI_PARTITION_VIEWS)/rsi_line_group.lef
 RSI_PARTITION_GDS = $(RSI_PARTITION_VIEWS)/rsi_line_group.gds
@@ -56,7 +56,7 @@ export MAX_ROUTING_LAYER = M7
 # Placement
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(RSI_ROOT)/flow/rsi_top/place.tcl
-export POST_DETAIL_PLACE_TCL = $(RSI_ROOT)/flow/lib/repair_placed.tcl
+export POST_DETAIL_PLACE_TCL = $(RSI_ROOT)/flow/rsi_top/repair_placed.tcl
 
 # Timing corners
 # Repair reads the slow and the fast corner together, each with the
@@ -65,29 +65,26 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib \
   $(RSI_PARTITION_FAST_LIB)
-# Hold is not repaired at the top. Its clk_div2 tree ends about 260 ps after
-# its clk_core and clk_div4 trees, so about 7,900 endpoints missed hold by up
-# to 450 ps after the tree, and hold repair stopped in the resizer
-# (ODB-1200, a load pin not on its net) before it had mended them.
-export HOLD_SLACK_MARGIN = -1000
+# Hold is repaired with the same margin as in the partition, now that
+# flow/rsi_top/clock_tree.tcl balances every branch of the tree.
+export HOLD_SLACK_MARGIN = 15
 export SKIP_REPORT_METRICS = 1
 
 # Clock tree
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-export PRE_CTS_TCL = $(RSI_ROOT)/flow/lib/cts_prepare.tcl
-export POST_CTS_TCL = $(RSI_ROOT)/flow/lib/cts_finish.tcl
+# The trunks, spines and partition branches are built by
+# flow/rsi_top/clock_tree.tcl before the tree builder, which builds only the
+# local trees below them: the top's own clk_core and clk_ring registers and
+# the two division gates.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} \
+  -clk_nets {rsi_clk_core_local_net clk_div2 clk_div4 rsi_clk_ring_local_net}
+export PRE_CTS_TCL = $(RSI_ROOT)/flow/rsi_top/cts_prepare.tcl
+export POST_CTS_TCL = $(RSI_ROOT)/flow/rsi_top/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export RSI_FLOW_SDC = $(SDC_FILE)
 
 # Routing
 export FASTROUTE_TCL = $(RSI_ROOT)/flow/rsi_top/route.tcl
-# No timing repair at global route. The top's setup misses there (-590 ps
-# over 554 endpoints) come from the 260 ps between its clk_div2 tree and its
-# clk_core tree on the 1 ns paths between them, which logic repair mends
-# only in part, and the repair had worked through 20 of them in its first
-# 5 minutes.
-export SKIP_INCREMENTAL_REPAIR = 1
-
 # Layout
 # The SRAM abstract has no layout of its own.
 export GDS_ALLOW_EMPTY = fakeram.*

@@ -7,6 +7,8 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid, with M7 straps across the whole die as the supply pins
+# The M7 straps stand 5.4 um apart: at 10.8 um the drop on VSS at the
+# partitions' centres was 2.02% of the supply, against the 2% of the top.
 # Vias between M6 and M7 get a 78 nm cut pitch, because the default array
 # leaves cuts 34 nm apart and the DRC deck wants 45 nm.
 define_pdn_grid -name core -voltage_domains CORE -pins M7
@@ -14,7 +16,7 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0 \
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 5.4 -offset 2.0 \
   -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
