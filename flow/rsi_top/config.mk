@@ -66,8 +66,17 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib \
   $(RSI_PARTITION_FAST_LIB)
 # Hold is repaired with the same margin as in the partition, now that
-# flow/rsi_top/clock_tree.tcl balances every branch of the tree.
+# flow/rsi_top/clock_tree.tcl balances every branch of the tree, but only
+# after the tree and for a bounded number of repair iterations (see
+# flow/rsi_top/cts_finish.tcl). The branches are balanced at SS, and their
+# delay buffers speed up at FF more than the wire-heavy clk_div2 tree, so
+# about 7,500 endpoints missed hold after the tree, most of them scan
+# inputs on chains that pass between clocks; repair in one session with
+# both corners then took about a second an iteration and slowed to a few
+# ps of total slack an iteration after 2,000.
 export HOLD_SLACK_MARGIN = 15
+export RSI_REPAIR_MAX_ITERATIONS = 1000
+export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_REPORT_METRICS = 1
 
 # Clock tree
