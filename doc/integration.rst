@@ -208,16 +208,20 @@ floorplan  the block's ``floorplan.tcl``, ``pins.tcl``   ``2_floorplan.odb``
            ``flow/lib``
 gp         the block's ``place.tcl`` and ``setup.tcl``,  ``3_3_place_gp.odb``
            and ``flow/lib/scan.tcl``
-place      ``flow/lib/repair_placed.tcl``                ``3_place.odb``
+place      ``flow/lib/repair_placed.tcl`` (at the top,   ``3_place.odb``
+           also ``flow/rsi_top/repair_placed.tcl``)
 cts        ``flow/lib/cts_prepare.tcl`` and              ``4_cts.odb``
-           ``cts_finish.tcl``
+           ``cts_finish.tcl``; at the top also
+           ``cts_prepare.tcl``, ``clock_tree.tcl`` and
+           ``cts_finish.tcl`` of ``flow/rsi_top``, and
+           the partition's ``rsi_line_group_WC.latency``
 grt        the block's ``route.tcl``                     ``5_1_grt.odb``
 route      none beyond the stage before                  ``5_route.odb``
 eco        ``flow/lib/eco.sh`` and ``eco.tcl``           ``5_4_eco.odb``
 final      none beyond the stage before                  ``6_final.odb``
 gds        none (at the top, the partition's GDS)        ``6_final.gds``
 views      ``flow/lib/write_views.sh`` and               ``views/rsi_line_group_WC.lib``
-           ``write_views.tcl`` (partition only)
+           ``write_views.tcl`` (partition only)          and the other views
 =========  ============================================  ==============================
 
 The clock tree stage takes the SRAM clock pins off their nets before the
@@ -225,14 +229,35 @@ tree is built and hangs each on the nearest leaf of its clock's register
 tree afterwards, because the tree builder would otherwise clock the SRAMs
 on a macro tree of their own, well ahead of the registers around them. It
 then reads the constraints again with the tree built, frees ``scan_en`` so
-that the shift paths into SI get hold repair, delays the ``clk_ring`` tree
-to the mean arrival of the ``clk_core`` registers (both carry scan_clk in
-shift mode), and repairs setup and hold at the slow and the fast corner.
+that the shift paths into SI get hold repair, lifts the functional hold
+exceptions between ``clk_ring`` and the core clocks (all of them are
+scan_clk in shift mode, so those paths are hold paths there), delays the
+``clk_ring`` tree to the mean arrival of the ``clk_core`` registers in the
+partition, and repairs setup and hold at the slow and the fast corner.
+
+The top builds its own trunks before the tree builder
+(``flow/rsi_top/clock_tree.tcl``): each test mux drives a trunk buffer at
+the south edge and a spine buffer at mid-height; the spine buffer drives a
+branch buffer for each column of partition pins, the two division gates at
+the west end of the spine and a root buffer for the top's own registers.
+The tree builder then builds only the local trees below the division gates
+and the root buffers (``CTS_ARGS``). After the tree, early leaves of each
+local tree are delayed to within 40 ps of its latest leaf, and each branch
+to the latest branch's mean arrival at SS, a partition's branch counting
+the partition's mean clock latency from its views
+(``rsi_line_group_WC.latency``). A division gate's branch is delayed
+behind the gate, since OpenSTA times a divided clock's source path with the
+slow corner's delays at the fast corner too when both corners are loaded.
+The top's timing repair after the tree is bounded to 1,000 iterations
+(``RSI_REPAIR_MAX_ITERATIONS``), and it does not repair at global route.
 
 The ECO stage extracts the routed block in a session of its own and, where
 setup misses or hold is under 5 ps, repairs timing on those parasitics,
 legalizes only new and resized cells, takes the wires off every net that
-they touch and routes those nets again.
+they touch and routes those nets again. It also times the ring inputs
+against the core tree's mean arrival, as shift mode does. At the top it
+extracts and reports but does not repair (``HOLD_SLACK_MARGIN=-1`` for that
+stage), because its repair runs in one session with both corners.
 
 ORFS, the kit and ``flow/flow.mk`` itself are not hashed. After a change to
 any of them, remove ``build/BLOCK/stamps`` so that every stage runs again.

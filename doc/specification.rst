@@ -501,18 +501,22 @@ about 95 ps of skew less the common-path credit, which meets the 100 ps
 limit within each clock and across every path that crosses a ratio,
 including paths between levels.
 
-As built in the first full pass, the trees come from the flow's tree
-builder, not from this plan, and miss it at the top. In the partition the
-registers' mean clk_core arrival is 237 ps at SS from the partition pin
-(signoff figure, with derate), inside the 240 ps segment, with 86 ps of
-skew. At the top the tree builder takes the test mux's loads apart into a
-tree for the partitions and the division gates and one for the registers,
-and moves each division gate to the middle of its own registers. The
-clk_div2 tree, with 6,414 registers over the west half of the die, then ends
-about 800 ps after the clk_core pin at SS, about 260 ps after the top's
-clk_core and clk_div4 registers, and the partitions' pins are reached at
-320 to 446 ps. The clock report of the routed top gives the measured
-insertion and skew, and the misses are listed as open.
+As built, the top's trunks, spine and branch buffers are placed by the
+flow's own script (``flow/rsi_top/clock_tree.tcl``) and the tree builder
+builds only the local trees below the division gates and the root buffers
+of the top's own registers. The mux drives one trunk buffer at the south
+edge, which drives the spine buffer over the partitions' pins at mid-height
+(about 130 ps from the top pin at SS with derate). Every branch is then
+delayed to the latest one, the clk_div2 tree with 6,414 registers, whose
+mean late arrival at SS with derate is about 552 ps; the partitions'
+branches count the partition's own mean latency (162 ps at SS from its
+pin, from its extracted views). Early leaves of each local tree are first
+delayed to within 40 ps of its latest leaf. The branches are balanced at
+SS, and the delay buffers speed up more at FF than the wire-heavy clk_div2
+tree does, so hold at FF between the top's clocks is left to repair. The
+routed figures are in the clock report of the top's sign-off pass
+(``runs/rsi_top_route_02.rst``); they lie above the planned window of 450
+to 500 ps.
 
 Power grid
 ----------

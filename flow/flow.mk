@@ -166,13 +166,17 @@ rsi_top-grt: rsi_top-cts
 rsi_top-route: rsi_top-grt
 	$(call rsi_stage,rsi_top,$(top_work),route,grt,5_route.odb,,$(rsi_route_steps),$(top_settings))
 
-# The top's ECO stage extracts and reports, but does not repair: its repair
-# runs in one session with both corners, where the hold misses that the
-# bounded repair after the tree leaves took about a second an iteration.
+# The top's ECO stage keeps the routed database as it is. The ECO script
+# repairs in one session with both corners, where the hold misses that the
+# bounded repair after the tree leaves took about a second an iteration,
+# and where the top's slack after read_spef (setup -1,024.8 ps at SS) was
+# far from that of its own extraction (+75.6 ps), so that the repair would
+# chase misses that do not exist. eco.sh passes no flow settings through,
+# so the stage copies the database here instead.
 rsi_top-eco: rsi_top-route
 	$(RSI_ROOT)/flow/lib/stage.sh $(top_work)/stamps eco route $(call rsi_results,rsi_top,$(top_work))/5_4_eco.odb \
-	  '$(RSI_DONT_USE)' $(rsi_eco_inputs) -- env RSI_DONT_USE='$(RSI_DONT_USE)' RSI_THREADS=$(RSI_THREADS) RSI_ECO_HOLD_MARGIN=5 \
-	  $(RSI_ROOT)/flow/lib/eco.sh rsi_top $(top_work) $(top_settings) HOLD_SLACK_MARGIN=-1
+	  '$(RSI_DONT_USE)' $(rsi_eco_inputs) -- sh -c 'cp $(top_results)/5_route.odb $(top_results)/5_3_routed.odb && \
+	  cp $(top_results)/5_route.odb $(top_results)/5_4_eco.odb'
 
 rsi_top-final: rsi_top-eco
 	$(call rsi_stage,rsi_top,$(top_work),final,eco,6_final.odb,,$(rsi_final_steps),$(top_settings))

@@ -57,6 +57,15 @@ stamp_of() {
   } | sha256sum | cut -d' ' -f1
 }
 
+# Run the project's own checks, which read both levels, beside the
+# sign-off runs
+own_pid=
+if [[ $# -eq 0 ]]; then
+  echo "=== own checks started, log in build/signoff/own_checks.log"
+  scripts/own_checks.sh > build/signoff/own_checks.log 2>&1 &
+  own_pid=$!
+fi
+
 # Run signoff on the partition, then on the top, which reads the
 # partition's verdict
 for level in "${levels[@]}"; do
@@ -80,12 +89,12 @@ for level in "${levels[@]}"; do
   fi
 done
 
-# Run the project's own checks, which read both levels
-if [[ $# -eq 0 ]]; then
+if [[ -n $own_pid ]]; then
   echo "=== own checks"
-  if ! scripts/own_checks.sh; then
+  if ! wait "$own_pid"; then
     status=1
   fi
+  cat build/signoff/own_checks.log
 else
   echo "=== own checks not run: only ${levels[*]} named"
 fi

@@ -8,8 +8,15 @@ rsi_balance_leaves {rsi_clk_core_local_net clk_div2 clk_div4 rsi_clk_ring_local_
 rsi_balance_trees
 
 # Bound the timing repair of the common completion (flow/rsi_top/config.mk)
+# -max_iterations bounds the setup repair; hold repair ran on past it, so
+# hold repair is bounded by its buffer count too: at 5% of the instances
+# the resizer stops with RSZ-0060, which is caught here, and the hold
+# misses left stand for sign-off to report.
 rename ::repair_timing_helper ::rsi_stock_repair_timing_helper
 proc ::repair_timing_helper {args} {
-  ::rsi_stock_repair_timing_helper -max_iterations $::env(RSI_REPAIR_MAX_ITERATIONS) {*}$args
+  if {[catch {::rsi_stock_repair_timing_helper -max_iterations $::env(RSI_REPAIR_MAX_ITERATIONS) \
+                -max_buffer_percent 5 {*}$args} message]} {
+    utl::warn FLW 964 "Timing repair stopped: $message"
+  }
 }
 source $::env(RSI_ROOT)/flow/lib/cts_finish.tcl
