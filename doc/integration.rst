@@ -255,9 +255,12 @@ The ECO stage extracts the routed block in a session of its own and, where
 setup misses or hold is under 5 ps, repairs timing on those parasitics,
 legalizes only new and resized cells, takes the wires off every net that
 they touch and routes those nets again. It also times the ring inputs
-against the core tree's mean arrival, as shift mode does. At the top it
-extracts and reports but does not repair (``HOLD_SLACK_MARGIN=-1`` for that
-stage), because its repair runs in one session with both corners.
+against the core tree's mean arrival, as shift mode does. At the top the
+stage keeps the routed database unchanged: the ECO script's repair session
+read setup -1,024.8 ps at SS after ``read_spef`` where its own extraction
+read +75.6 ps, and it repairs in one session with both corners, so at the
+top it would chase misses that sign-off does not see. The top's last
+violations are therefore not fixed by an ECO in this pass.
 
 ORFS, the kit and ``flow/flow.mk`` itself are not hashed. After a change to
 any of them, remove ``build/BLOCK/stamps`` so that every stage runs again.
