@@ -513,10 +513,17 @@ branches count the partition's own mean latency (162 ps at SS from its
 pin, from its extracted views). Early leaves of each local tree are first
 delayed to within 40 ps of its latest leaf. The branches are balanced at
 SS, and the delay buffers speed up more at FF than the wire-heavy clk_div2
-tree does, so hold at FF between the top's clocks is left to repair. The
-routed figures are in the clock report of the top's sign-off pass
-(``runs/rsi_top_route_02.rst``); they lie above the planned window of 450
-to 500 ps.
+tree does, so hold at FF between the top's clocks is left to repair.
+
+Routed (route 02, clock report at SS without derate), the mean arrivals are
+700.8 ps at the top's clk_core registers, 775 ps at the partitions'
+clk_core registers, 734.4 ps at the top's clk_div2 registers and 705.5 ps
+at clk_div4; at FF they lie between 492.8 and 528.8 ps. The routed trunk
+and spine wires are slower than placement estimated (the spine buffer's
+net takes 260 ps against 64 ps), so every sink lies above the planned
+window and above the 600 and 700 ps caps, and a slow clk_div2 leaf driver
+in the channel west of the partitions puts some clk_div2 registers up to
+1,134 ps. These misses are open (``runs/rsi_top_route_02.rst``).
 
 Power grid
 ----------

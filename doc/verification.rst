@@ -433,22 +433,24 @@ Own checks of the routed levels
 -------------------------------
 
 ``make own-checks`` runs every script above with the SLVT share, floorplan,
-routing layer and feed point checks. On the first full pass it gave 11
-passed and 2 failed on the routed databases, netlists and SPEF of both
-levels (``runs/flat_timing_01.rst``):
+routing layer and feed point checks. In ``make signoff`` they run beside
+the sign-off runs. On the routed partition of sign-off 03 and the routed
+top of route 02 they gave 11 passed and 2 failed
+(``runs/rsi_top_signoff_02.rst``):
 
 ========================  ======  =============================================
 Check                     Result  Figure
 ========================  ======  =============================================
-SLVT share                PASS    15.7% partition, 3.6% top, 12.4% overall
+SLVT share                PASS    15.7% partition, 3.3% top, 12.1% overall
 Floorplan, as placed      PASS    partition 53.5%, gaps 11.72 and 11.88 um
 Routing layers            PASS    partition M1 to M6, top M1 to M7
-Feed points               PASS    552 points on each rail, on the M7 straps
+Feed points               PASS    1,104 points on each rail, on the M7 straps
 Phase, four-state         PASS    4 seeds; 4 runs
-Scan shift                PASS    24 chains, 76 synchronizer pairs consecutive
-Flat timing               FAIL    func SS setup -690.8 ps, hold -487.5 ps
-Clock report              FAIL    top clk_core 939 ps, clk_div2 1,160 ps mean at
-                                  SS without derate; ratio skew up to 406 ps
+Scan shift                PASS    24 chains, synchronizer pairs consecutive
+Flat timing               FAIL    func SS setup -1,024.8 ps, hold -419.2 ps
+Clock report              FAIL    mean arrival 700.8 to 775.7 ps at SS without
+                                  derate, latest 1,134 ps (clk_div2); clk_core
+                                  spread 223.4 ps; ratio skew up to 499.3 ps
 ========================  ======  =============================================
 
 Running the benches

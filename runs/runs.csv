@@ -11,3 +11,6 @@ rsi_line_group_signoff_01,rsi_line_group,signed off,func met,0,-100.7 (shift),0,
 rsi_line_group_signoff_02,rsi_line_group,signed off,76.4,0,-20.0 (shift),0,0,7772,flow of 0eb9054; run 03 of the same database ends SIGNOFF OPEN
 rsi_top_route_01,rsi_top,routed,94.9 (flow SS),0,-227.5 (flow SS),0,0,87068,trees as built by the tree builder; no hold repair; 0 router markers
 rsi_top_signoff_01,rsi_top,signed off in groups,-690.8,-194323,-487.5,0,0,87068,clk_div2 tree 260 ps after clk_core; IR VSS 2.02%
+rsi_line_group_signoff_03,rsi_line_group,signed off,73.1,0,3.1 (shift FF),0,0,7775,SIGNOFF PASS 27 checks; ring crossings and ring inputs timed for shift hold; ECO changed 14 nets
+rsi_top_route_02,rsi_top,routed,-0.2 (flow after tree),0,-142.0 (flow after tree),0,0,87431,own trunks and balanced branches; 3287 hold buffers to the 5% bound; global route repair and ECO off; 0 router markers
+rsi_top_signoff_02,rsi_top,signed off,-1024.8,-6593,-419.2,0,0,87431,SIGNOFF FAIL (stale pending rows); IR 1.69/1.75%; DRC and LVS clean; slow nets in the bank channel

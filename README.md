@@ -12,93 +12,96 @@ SRAMs and an output framer.
 ![rsi_line_group routed](runs/rsi_line_group_final.png)
 
 The picture is the routed partition `rsi_line_group` (metals M2 to M6 of
-its GDS, run `rsi_line_group_signoff_02`): the four interleaver SRAMs along
-the north edge with their pin channels, the staging buffer and framer below.
-The block is not signed off.
+its GDS, run `rsi_line_group_signoff_02`; sign-off 03 is the same
+floorplan): the four interleaver SRAMs along the north edge with their pin
+channels, the staging buffer and framer below. The routed top is in
+`runs/rsi_top_final.png` (route 02).
+
+## State
+
+The partition `rsi_line_group` is signed off: SIGNOFF PASS, 27 checks, in
+its full run of `scripts/signoff.sh --record rsi_line_group`, which `make
+signoff` then kept because nothing that run reads had changed
+(`runs/rsi_line_group_signoff_03.rst`, flow of commit `77462b5`). The top
+`rsi_top` is routed to GDS with its planned clock structure but is not
+signed off: its full run in `make signoff RECORD=1` ends FAIL
+(`runs/rsi_top_signoff_02.rst`, flow of commit `c8f97a1`). The RTL is
+frozen at `badbd77`.
 
 ## Targets and results
 
-The partition's figures come from its sign-off run 02 on the flow of commit
-`0eb9054` and RTL frozen at `badbd77` (`runs/signoff.csv`,
-`runs/rsi_line_group_signoff_02.rst`). The top's figures come from the runs
-named in the table: the routed top of `runs/rsi_top_route_01.rst` (flow of commit `b80f563`), signed off in separate `--only` groups, and the project's own scripts on the routed netlists and SPEF of both levels. Timing is at SS (0.63 V, 100 C) and FF
-with 5% OCV and extracted parasitics. The SRAM views are typical-only, so
-every figure that rests on them is an estimate.
+Timing is at SS (0.63 V, 100 C) and FF with 5% OCV and extracted
+parasitics. The SRAM views are typical-only, so every figure that rests on
+them is an estimate. Partition figures: sign-off 03 (`runs/signoff.csv`).
+Top figures: route 02 and its sign-off run in `make signoff RECORD=1`, and
+the project's own scripts on the routed netlists and SPEF of both levels.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
 | Throughput, sustained workload | at least 99% | 100.00% (bench run `workload`) | met in RTL simulation |
 | Same, a 16-entry DTU beside 8-entry ones | outside the full-rate condition | 92.04% (`workload +deep`) | recorded, see the specification |
-| Setup, rsi_line_group | slack at least 0, func and shift, SS and FF | +76.4 ps (func SS), +6.9 ns (shift SS) | met |
-| Hold, rsi_line_group | slack at least 0 | func +35.2 / +9.0 ps (SS / FF); shift -20.0 ps at 2 scan inputs | open |
-| Setup, rsi_top | slack at least 0, func and shift, SS and FF | -690.8 ps (func SS, 1,160 endpoints), +26.5 ps (func FF), +1.9 ns (shift SS) | open |
-| Hold, rsi_top | slack at least 0 | -487.5 ps (SS), -450.9 ps (FF), up to 2,303 endpoints; no hold repair at the top in this pass | open |
-| Flat timing across the hierarchy | slack at least 0 | func SS setup -690.8 ps, hold -487.5 ps; FF setup +6.9 ps (`scripts/flat_timing.sh`) | open |
-| Insertion delay | 600 ps to clk_core sinks, 700 ps to divided sinks | partition 237 ps mean clk_core arrival from its own pin (signoff, SS); from the top's pin, without derate: top clk_core registers 939 ps mean, partition registers 561 to 1,065 ps, top clk_div2 registers 1,160 ps mean (`scripts/clock_report.sh`) | open |
-| Skew within a clock and across ratios | 100 ps | partition 86 ps (signoff); top 703 ps (signoff clock skew), clk_core sinks of both levels spread 656 ps, ratio crossings up to 406 ps (clock report, SS) | open |
-| SLVT share | at most 25% of cells, each level and overall | 15.7% partition, 3.6% top, 12.4% overall (routed, `scripts/check_vt_share.tcl`) | met |
-| Partition utilization | 53% as placed | 53.5% placed (57.1% routed, with the trees and 3,833 hold buffers) | met |
+| Setup, rsi_line_group | slack at least 0, func and shift, SS and FF | +73.1 ps (func SS), +6.9 ns (shift SS) | met |
+| Hold, rsi_line_group | slack at least 0 | func +34.3 / +9.1 ps (SS / FF), shift +28.4 / +3.1 ps | met |
+| Setup, rsi_top | slack at least 0, func and shift, SS and FF | -1,024.8 ps (func SS, 28 endpoints), -196.6 ps (func FF) | open |
+| Hold, rsi_top | slack at least 0 | -419.2 ps (SS, 571 endpoints), -411.1 ps (FF, 1,470 endpoints) | open |
+| Flat timing across the hierarchy | slack at least 0 | func SS setup -1,024.8 ps, hold -419.2 ps; top to partition setup +25.9 ps, hold +40.5 ps (`scripts/flat_timing.sh`) | open |
+| Insertion delay | 600 ps to clk_core sinks, 700 ps to divided sinks | from the top pin at SS without derate: mean 700.8 ps (top clk_core), 775 ps (partition clk_core), 734.4 ps (top clk_div2, latest 1,134 ps), 705.5 ps (clk_div4); at FF the means lie between 492.8 and 528.8 ps (`scripts/clock_report.sh`) | open |
+| Skew within a clock and across ratios | 100 ps | partition clk_core port skew 2.7 ps (signoff); top clk_core sinks of both levels spread 223.4 ps at SS with derate, clk_div2 564.2 ps; clk_core to clk_div2 paths up to 499.3 ps (clock report) | open |
+| SLVT share | at most 25% of cells, each level and overall | 15.7% partition, 3.3% top, 12.1% overall (routed, `scripts/check_vt_share.tcl`) | met |
+| Partition utilization | 53% as placed | 53.5% placed | met |
 | Outlines | top 2:1, partition 1.5:1 | 500 x 250 um (2:1), 146.826 x 97.2 um die, 1.52:1 core | met |
 | Channels between partitions | at most 12 um | 11.72 and 11.88 um | met |
-| Layers | partition M1 to M6, top M1 to M7 | partition routed on M1 to M6 (`scripts/check_layers.py`), top on M1 to M7 | met |
-| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.52%; top 2.02% on VSS (VDD within 2%), fed at 552 points of each rail | open (top VSS) |
-| DRC, LVS | clean | partition clean (signoff); top LVS and DRC clean (signoff) | met |
-| Size, estimated | 25,000 cells per partition, 18,000 top | 28,942 and 47,131 logic cells, buffers and ties aside (signoff) | recorded |
+| Layers | partition M1 to M6, top M1 to M7 | as specified (`scripts/check_layers.py`) | met |
+| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.51% / 0.52%; top VDD 1.69%, VSS 1.75%, fed at 1,104 points of each rail on M7 straps 5.4 um apart | met |
+| DRC, LVS | clean | partition and top clean (signoff 03 and top sign-off 02) | met |
+| Size, estimated | 25,000 cells per partition, 18,000 top | 32,241 synthesized cells in the partition; 47,131 logic cells at the top, buffers and ties aside (signoff) | recorded |
 | Mutants | 85% of 30, 70% of 20 in control logic | partition 93% and 90%, top 90% and 90% | met |
 | Coverage | 90% of lines and branches | partition 100% and 97.0%, top 100% and 98.9% | met, in CI |
 | STAGE_DEPTH | 16 planned, 8 to 32 | 16 | set, see below |
 
 ## Status
 
-The RTL is frozen at commit `badbd77`. The design is not signed off. This
-landing takes both levels from placement through clock trees, routing, the
-ECO stage, fill and GDS, and writes the partition's views for each corner.
-
 Closed:
 
-* The partition's sign-off run passes 25 checks: setup and hold in `func`
-  at SS, TT and FF, setup in `shift`, clocks, electrical, equivalence with
-  the scan chains held off, LVS, DRC, IR drop (0.52%), power, gate-level
-  simulation, bench, coverage and mutants. Its crossings passed once listed
-  (`--only crossings`).
-* The four-state reset bench (`make xprop`, in CI) passes at both levels
-  from a warm and a cold start. It found that the phase counters stayed
-  unknown after a power-on reset; they now load 0 in the last reset cycle
-  too (review row 21).
-* The scan shift simulation (`make scan-shift`) traces 4 chains in the
-  partition and 20 at the top and flushes a pattern through them; the
-  routed partition passes with its 12 synchronizer pairs consecutive, and a
-  broken chain fails.
-* The partition routes with no router marker and no global-route overflow.
-* `make own-checks` on the routed levels: 11 passed, 2 failed (flat timing
-  and the clock report, listed as open; `runs/flat_timing_01.rst`).
+* `rsi_line_group`: SIGNOFF PASS in a full run. The last open row, hold in
+  shift mode, closed once the clock tree and ECO stages timed the ring
+  crossings and ring inputs for hold as shift mode does.
+* The top's clock structure follows the plan: test muxes at the south
+  edge, trunk to a spine buffer at mid-height, branch buffers at the
+  partition pins, the division gates at the west end of the spine, and
+  every branch delayed to the latest one (`flow/rsi_top/clock_tree.tcl`).
+  At FF the mean arrivals of all clocks at both levels lie within 36 ps.
+* Top electrical port buffers (16 scan inputs of the partition chains) and
+  the `test_mode` net are buffered; output hold at the mapper ports and the
+  top's IR drop (VSS 2.02% before, M7 straps now 5.4 um apart) pass.
+* The four-state reset bench, the divider phase bench, the scan shift
+  simulation (24 chains) and CI (`make ci`, 9 steps, passed on a clean
+  clone of `0740c22`).
 
-Open:
+Open (each with its figure in `signoff/pending`):
 
-* The top is routed to GDS with no router marker, but it is not closed.
-  Its clock trees are the tree builder's, not the plan's: the clk_div2 tree
-  (6,414 registers over the west half) ends about 260 ps after the top's
-  clk_core tree, and insertion from the top pin reaches 939 ps (clk_core) and
-  1,160 ps (clk_div2) at SS, against 600 and 700 ps. Setup misses by 690.8 ps
-  at SS on the clk_div2 to clk_core paths, and hold, which the top's flow
-  does not repair in this pass, by 487.5 ps. Every miss stands in
-  `signoff/pending` with its figure (`runs/rsi_top_route_01.rst`).
-* Top electrical: `test_mode` is unbuffered to the division gates and test
-  muxes (slew 2.74 ns), 4 clk_ring register clock pins see 662 ps of slew,
-  and the 16 scan inputs of the partition chains have no port buffer.
-* Top IR drop on VSS is 2.02% against its 2% share.
-* The top's sign-off ran as four `--only` groups in parallel, not as one
-  run; `goals` needs the bench figure of the function group and so errored
-  in its group, and `make signoff` has not yet run end to end at the top.
-* Partition shift-mode hold at `scan_in[1]`: -20.0 ps at 2 endpoints. The
-  clock tree stage now times the scan inputs for hold repair, but the
-  partition was not rebuilt with that change.
-* The ECO stage ran on both levels but has not been seen to repair a path:
-  the slack it reads after `read_spef` differs from that of its own
-  extraction, and `repair_timing` found no violation to mend.
+* Top setup and hold. The routed top has a few long nets in the 11 um
+  channel between the queue banks and the partitions on M2 to M5 without a
+  repeater (one takes 646 ps), and a slow clk_div2 leaf driver (452 ps),
+  because repair at global route was off. Hold repair after the tree was
+  bounded: the flow's session with both corners reads divided clocks at
+  the fast corner with slow source delays, so it chased misses that
+  sign-off does not see, at about a second an iteration.
+* Top clock slew at 5 ring output registers (772.8 ps at TT) and signal
+  slew at 289 pins.
+* Insertion and skew from the routed tree: the routed trunk and spine
+  wires are slower than placement estimated (spine buffer 260 ps against
+  64 ps), so every sink lies at 660 to 1,134 ps at SS without derate.
+* The top's ECO stage keeps the routed database: the ECO script's repair
+  session disagreed with its own extraction at the top.
 * Surviving mutants at the top: `div4_seen` in the output framer, a
   partition phase counter's reset value, the ring reset synchronizer's
   second stage.
+
+The next pass should route the clock trunk and spine on M6 and M7 with a
+non-default rule, keep the clock buffers out of the bank channel, turn on
+repair_design at global route, and repair hold at FF in a session with the
+fast corner alone.
 
 STAGE_DEPTH stays at 16. Each staging entry costs about 1,050 cells, so a
 depth of 8 would come nearer the 25,000-cell estimate, but at 8 entries the
