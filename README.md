@@ -119,7 +119,7 @@ need Debian's `rumur`.
 | Command | What it does |
 |---|---|
 | `make ci` | the CI checks: lock, design, bench, mutants and coverage at both levels, the phase and four-state simulations, the partition flow through global placement with its checks, the floorplan check, and `signoff run --early` at both levels (about 20 minutes) |
-| `make signoff` | both levels from a clean checkout to GDS and views, `signoff run` on the partition and then the top, and the own checks (hours, outside CI); `RECORD=1` renews `runs/signoff.csv` |
+| `make signoff` | both levels from a clean checkout to GDS and views, `signoff run` in full on the partition and then the top, with the own checks beside them (hours, outside CI); a level's verdict is kept when nothing its run reads has changed; `RECORD=1` renews `runs/signoff.csv` |
 | `make own-checks` | the project's own checks of the routed levels: SLVT share per level and overall, utilization, outlines, channels and pins as placed, routing layers, supply feed points, phase, four-state and scan shift simulations, flat timing and clock trees |
 | `make rsi_line_group-views`, `make rsi_top-gds` | each level's flow up to its views or GDS, stage by stage (`flow/flow.mk`) |
 | `make xprop`, `make scan-shift`, `make phase` | the four-state reset simulation, the scan shift simulation of the final netlists, the divider phase simulation |
