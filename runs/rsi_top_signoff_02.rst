@@ -53,3 +53,17 @@ through _67920_ (646.5 ps), whose net runs 104 um on M5 along that channel
 around partition u_group0. Global route repair was off, so neither was
 buffered. The spine buffer's routed net takes 260 ps at SS, against 64 ps
 estimated after placement.
+
+After the stale rows were removed, ``signoff run signoff/rsi_top.toml
+--only slack,electrical,clocks,ir,levels -j 12`` (its own output folder, no
+sign-off) ended::
+
+    OPEN  electrical   7 of 13 items passed
+    OPEN  slack        33 of 42 items passed
+    PASS  ir           2 of 2 items passed
+    OPEN  clocks       17 of 19 items passed
+    PASS  levels       1 of 1 items passed
+    SIGNOFF PARTIAL rsi_top (not signed off): 2 passed; open: slack,
+      clocks, electrical; not run: the other checks
+
+so every remaining miss of those checks stands under a pending row.
