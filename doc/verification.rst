@@ -365,6 +365,37 @@ The second row shows that ``div4_seen`` and the enable of ``fifo_read_seen``
 serve no function, because the outputs are the same without them. The RTL is
 frozen, so they stay.
 
+Window read of the queue controller
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The queue controller's read stage selects the slot of the chosen event's
+window entry into ``ws_slot``. In route 03 of the top this path, from the
+line choice through the selection of the line's row and then of the entry,
+took 2.22 ns of data for the 2 ns of clk_div2 (sign-off 03). The RTL now
+lets every line select its own entry for the event being chosen (the
+message's entry, the first listed entry for a commit, or the oldest entry),
+so that the late line choice selects only seven bits. The registers and
+their next-state functions are meant to be unchanged.
+
+``scripts/prove_window_read.sh`` proves that: it reads
+``rtl/rsi_queue_ctrl.sv`` at commit ``5b79b1b``, the serial read, and the
+module of the working tree, and runs Yosys ``equiv_make``, ``equiv_simple``
+and ``equiv_induct`` on them, register for register. A copy that the script
+writes with the commit entry's first listed position left out must fail,
+and does.
+
+==========================  =================  ===================================
+Module                      Expected           Result
+==========================  =================  ===================================
+Working tree                equivalent         PASS, 4,193 of 4,193 cells proven
+Commit offset left out      a difference       FAIL, 7 cells unproven
+==========================  =================  ===================================
+
+The two proofs took 4 min 40 s together. The same script, run once on a
+scratch clone whose RTL read a grant's or release's slot at the message's
+entry instead of the oldest, reported that clone's module as not equivalent
+and ended with a failure. CI runs the script.
+
 Results
 ~~~~~~~
 

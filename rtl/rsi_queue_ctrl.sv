@@ -315,27 +315,43 @@ module rsi_queue_ctrl
   // Window entry of the event
   pos_t commit_pos;
   pos_t read_pos;
-  pos_t read_entry;
-  slot_t read_row [MAX_WINDOW];
   slot_t read_entry_slot;
 
   assign commit_pos = lowest_16(read_listed);
 
   always_comb begin
     read_pos = '0;
-    read_entry = read_oldest;
     if (pick_event == EVENT_RRC) begin
       read_pos = rrc_pos[POS_BITS-1:0];
-      read_entry = rrc_entry;
     end else if (pick_event == EVENT_COMMIT) begin
       read_pos = commit_pos;
-      read_entry = read_oldest + commit_pos;
     end
   end
 
-  // Select the row first, because the entry arrives late
-  assign read_row = win_slot[pick_line];
-  assign read_entry_slot = read_row[read_entry];
+  // Slot of the event's entry
+  // Each line selects its own entry, for the event being chosen, and the
+  // chosen line then selects seven bits: a message's entry on any line
+  // (only the message's line is chosen), the first listed entry for a
+  // commit, the oldest entry otherwise. With the row selected by the chosen
+  // line first, the path from the line choice through the row and entry
+  // selection took 2.22 ns for the 2 ns of clk_div2 in the routed top.
+  pos_t line_entry [LINES];
+  slot_t line_slot [LINES];
+
+  always_comb begin
+    for (int line = 0; line < LINES; line++) begin
+      if (pick_event == EVENT_RRC) begin
+        line_entry[line] = rrc_entry;
+      end else if (pick_event == EVENT_COMMIT) begin
+        line_entry[line] = win_oldest[line] + lowest_16(win_listed[line]);
+      end else begin
+        line_entry[line] = win_oldest[line];
+      end
+      line_slot[line] = win_slot[line][line_entry[line]];
+    end
+  end
+
+  assign read_entry_slot = line_slot[pick_line];
 
   always_ff @(posedge clk_div2) begin
     if (core_rst) begin

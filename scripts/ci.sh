@@ -39,6 +39,7 @@ done
 
 run_step phase scripts/run_phase.sh &
 run_step xprop scripts/run_xprop.sh &
+run_step window-read scripts/prove_window_read.sh &
 
 # Run the flow steps meanwhile, one after another
 run_step place-rsi_line_group make ci-place-rsi_line_group RSI_THREADS=6
