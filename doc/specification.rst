@@ -484,30 +484,36 @@ outline is set by their rows and channels, not by a utilization target.
 Cell count of the top
 ~~~~~~~~~~~~~~~~~~~~~
 
-The top was first estimated at 18,000 cells. Its synthesis gives 52,716
-standard cells, 47,131 of them logic cells once buffers and ties are set
-aside, with 8,696 flip-flops (sign-off run of route 02). The estimate left
-out most of the storage that the sizes in this document fix. The table gives
-each unit, with its synchronizers, gates and muxes, as synthesized with its
-hierarchy kept by ``scripts/unit_cells.tcl``
-on the top's canonicalized RTL (``1_1_yosys_canonicalize.rtlil`` of the
-top's flow), with the flow's ABC script, the LVT, RVT and SLVT libraries at
-SS and the partitions and queue banks as black boxes. You run it with
-``LEVEL=rsi_top RTLIL=<that file> OUT=<folder> yosys -c
-scripts/unit_cells.tcl``. It gives 53,830 standard cells, 2% more than the
-flat synthesis, because no logic is shared across unit boundaries.
+The top was first estimated at 18,000 cells. Its synthesis in the flow of
+route 04 gives 53,951 standard cells (``synth_stat.txt`` of the top's
+flow), with 8,694 flip-flops; route 02's gave 52,716, of which sign-off
+counted 47,131 logic cells once buffers and ties were set aside. Route 04
+maps adders without the platform's full-adder map and reads the queue
+controller's window with every line selecting its own entry (*RSI
+verification plan*, section on the window read of the queue controller),
+1,235 cells more than route 02. The
+estimate left out most of the storage that the sizes in this document fix.
+The table gives each unit, with its synchronizers, gates and muxes, as
+synthesized with its hierarchy kept by ``scripts/unit_cells.tcl`` on the
+top's canonicalized RTL (``1_1_yosys_canonicalize.rtlil`` of the top's
+flow), with the flow's ABC script and adder mapping, the LVT, RVT and SLVT
+libraries at SS and the partitions and queue banks as black boxes. You run
+it with ``LEVEL=rsi_top ADDER_MAP= RTLIL=<that file> OUT=<folder> yosys -c
+scripts/unit_cells.tcl``. On the RTL of route 04 it gives 54,984 standard
+cells, 2% more than the flat synthesis, because no logic is shared across
+unit boundaries.
 
 ==================  ======  ==========  ===================================================
 Unit                Cells   Flip-flops  What the flip-flops hold
 ==================  ======  ==========  ===================================================
-``rsi_queue_ctrl``  21,121  3,625       window table of 16 lines x 16 entries, each a slot
+``rsi_queue_ctrl``  21,866  3,625       window table of 16 lines x 16 entries, each a slot
                                         number with live and listed flags (2,304), and per
                                         line the oldest SID, its position and the entry
                                         count (272); written, sent, released and committed
                                         flags of 128 slots (512); slots owned and DTU words
                                         of each line (176); line enables and windows at the
                                         input (96); event queues and both stages (265)
-``rsi_transmit``    13,053  2,099       ready DTUs of each partition bus, 4 x 16 entries
+``rsi_transmit``    13,449  2,099       ready DTUs of each partition bus, 4 x 16 entries
                                         of slot, line and length, one for each DTU that
                                         STAGE_DEPTH credit admits (832); the three
                                         later beats of each bus's current word (768); queue
@@ -516,22 +522,23 @@ Unit                Cells   Flip-flops  What the flip-flops hold
                                         (352); core-side copies (336); synchronizers (128);
                                         active and drained flags (32); ring path and Gray
                                         counters (81)
-``rsi_rs_encoder``  4,347   283         parity of up to 16 bytes (128); generator
+``rsi_rs_encoder``  4,270   283         parity of up to 16 bytes (128); generator
                                         coefficients of the line's ``R``, partly constant
                                         after synthesis; byte and codeword counts
-``rsi_ingress``     3,653   542         word FIFO of 16 x 22 bits (352); port register,
+``rsi_ingress``     4,020   542         word FIFO of 16 x 22 bits (352); port register,
                                         DTU look-up and unpacking (190)
 ``rsi_packer``      3,559   826         two 256-bit word entries (512); clk_div2 write
                                         register (256); slot, word and last tags (58)
-``rsi_arbiter``     2,409   228         next SID of 16 lines (128); credit of 4 partitions
+``rsi_arbiter``     2,136   228         next SID of 16 lines (128); credit of 4 partitions
                                         (20); grant and encoder state (80)
-``rsi_rrc``         643     140         message queue of 8 x 13 bits (104); port register
+``rsi_rrc``         625     140         message queue of 8 x 13 bits (104); port register
                                         and counts (36)
-``rsi_clocks``      72      22          phase counter, enables, reset and alignment
+``rsi_clocks``      74      22          phase counter, enables, reset and alignment
                                         pipelines, four reset synchronizer flops; two
                                         division gates and two clock muxes
-Top level           1                   a tie cell
-Total               53,830  8,694
+Queue banks         8                   the eight SRAM wrappers, black boxes here
+Top level           5                   tie cells
+Total               54,984  8,694
 ==================  ======  ==========  ===================================================
 
 Every block of storage follows from a size in this document (16 lines,
@@ -542,8 +549,8 @@ message queue (8 messages) and the packer's two word entries, 968 flip-flops
 in all. No block was found that the function does not use. The cells follow
 the storage: the queue controller and the transmit engine, which hold the
 window table, the slot flags, the DTU queues and the beat buffers, take 66%
-of the flip-flops and 63% of the cells. The top is therefore planned at
-48,000 logic cells, 54,000 with buffers and ties, and 8,700 flip-flops, in
+of the flip-flops and 64% of the cells. The top is therefore planned at
+49,000 logic cells, 55,000 with buffers and ties, and 8,700 flip-flops, in
 place of 18,000 cells.
 
 Clock tree

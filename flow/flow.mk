@@ -168,25 +168,21 @@ rsi_top-cts-hold: rsi_top-cts
 
 rsi_top-grt: rsi_top-cts-hold
 	$(call rsi_stage,rsi_top,$(top_work),grt,cts_hold,5_1_grt.odb, \
-	  $(call rsi_grt_inputs,rsi_top) $(RSI_ROOT)/flow/rsi_top/global_route.tcl \
+	  $(call rsi_grt_inputs,rsi_top) $(RSI_ROOT)/flow/rsi_top/global_route.tcl $(RSI_ROOT)/flow/rsi_top/global_route_post.tcl \
 	  $(RSI_ROOT)/flow/rsi_top/setup.tcl,$(rsi_grt_steps),$(top_settings))
 
 rsi_top-route: rsi_top-grt
 	$(call rsi_stage,rsi_top,$(top_work),route,grt,5_route.odb,,$(rsi_route_steps),$(top_settings))
 
-# The top's ECO stage keeps the routed database. Its script
-# (flow/rsi_top/eco.sh) repairs hold with the fast corner alone and setup
-# with the slow corner alone on the extracted parasitics, and its report
-# sessions read exactly sign-off's figures, but on route 03 its detailed
-# routing of the 7,558 changed nets stopped on DRT-1231 (a pin without an
-# access point, u_packer.entry_data[38]/SI), and its padding pass read no
-# endpoints, because with_output_to_variable catches nothing inside a
-# proc (now read through a file, not yet run on the top). Run it by hand
-# with make rsi_top-eco-script until detailed routing is fixed too.
+# The top's ECO stage (flow/rsi_top/eco.sh) repairs hold with the fast
+# corner alone and setup with the slow corner alone on the extracted
+# parasitics, in report sessions that read exactly sign-off's figures. A
+# repair step that fails leaves the database from before it, and says so.
 rsi_top-eco: rsi_top-route
 	$(RSI_ROOT)/flow/lib/stage.sh $(top_work)/stamps eco route $(top_results)/5_4_eco.odb \
-	  '$(RSI_DONT_USE)' -- sh -c 'cp $(top_results)/5_route.odb $(top_results)/5_3_routed.odb && \
-	  cp $(top_results)/5_route.odb $(top_results)/5_4_eco.odb'
+	  '$(RSI_DONT_USE)' $(addprefix $(RSI_ROOT)/flow/rsi_top/,eco.sh eco.tcl) -- \
+	  env RSI_DONT_USE='$(RSI_DONT_USE)' RSI_THREADS=$(RSI_THREADS) RSI_ECO_HOLD_MARGIN=10 \
+	  $(RSI_ROOT)/flow/rsi_top/eco.sh $(top_work)
 
 .PHONY: rsi_top-eco-script
 rsi_top-eco-script:

@@ -31,8 +31,15 @@ synth -top $level -run fine: -extra-map $::env(FLOW_HOME)/platforms/common/lcu_k
 chformal -remove
 delete t:\$print
 opt -purge
-extract_fa
-techmap -map $platform/yoSys/cells_adders_L.v
+# Map full adders as the level's flow does: the partition with the
+# platform's adder map, the top without one (ADDER_MAP empty)
+if {![info exists ::env(ADDER_MAP)]} {
+  error "ADDER_MAP is not set: the platform's map for rsi_line_group, empty for rsi_top"
+}
+if {$::env(ADDER_MAP) ne ""} {
+  extract_fa
+  techmap -map $::env(ADDER_MAP)
+}
 techmap
 opt -fast -purge
 techmap -map $platform/yoSys/cells_latch_L.v

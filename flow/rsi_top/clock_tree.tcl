@@ -386,6 +386,13 @@ proc rsi_build_trunks {} {
       lappend north $load
     }
   }
+  # With every ring register in the south band, as after the window read
+  # was restructured, the band is split into two branches, both on the trunk
+  set on_trunk {0}
+  if {[llength $north] == 0} {
+    lassign [rsi_cluster $south 2] south north
+    set on_trunk {0 1}
+  }
   foreach {group index} [list $south 0 $north 1] {
     if {[llength $group] == 0} {
       utl::error FLW 967 "No clk_ring registers for ring branch $index"
@@ -395,9 +402,9 @@ proc rsi_build_trunks {} {
     lassign [rsi_snap [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
       [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]] bx by
     rsi_buffer $spine [lmap load $group {lindex $load 0}] $bx $by rsi_ring_branch_$index
-    # The south group hangs on the trunk instead, ahead of the spine
-    if {$index == 0} {
-      set input [[rsi_inst rsi_ring_branch_0] findITerm A]
+    # A south group hangs on the trunk instead, ahead of the spine
+    if {$index in $on_trunk} {
+      set input [[rsi_inst rsi_ring_branch_$index] findITerm A]
       $input disconnect
       $input connect [[ord::get_db_block] findNet $trunk]
     }

@@ -37,6 +37,11 @@ export SYNTH_HDL_FRONTEND = slang
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export ABC_CLOCK_PERIOD_IN_PS = 1000
+# No full-adder map: the stock map's ripple chains of FAx1 and HAxp5 were
+# 0.33 ns of the 2.22 ns window-scan path into u_queue.ws_slot in the
+# routed top of route 03. Without it, ABC maps the adders for delay; the
+# same path at placement went from +29.9 to +99.6 ps with 1% more cells.
+export ADDER_MAP_FILE =
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(RSI_PARTITION_LEF)
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(RSI_PARTITION_LIB)
 
@@ -95,6 +100,7 @@ export RSI_FLOW_SDC = $(SDC_FILE)
 # Routing
 export FASTROUTE_TCL = $(RSI_ROOT)/flow/rsi_top/route.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(RSI_ROOT)/flow/rsi_top/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(RSI_ROOT)/flow/rsi_top/global_route_post.tcl
 # Layout
 # The SRAM abstract has no layout of its own.
 export GDS_ALLOW_EMPTY = fakeram.*

@@ -20,6 +20,11 @@ set scan_inputs [get_ports {scan_in[*]}]
 unset_case_analysis $scan_inputs
 set_input_delay {*}[at_mean_arrival clk_core] -min 0 $scan_inputs
 set_input_delay {*}[at_mean_arrival clk_core] -max 0 $scan_inputs
+# Time the functional outputs for hold against clk_core as well, as shift
+# mode times them against scan_clk: ring_out_valid missed output hold by
+# 59.5 ps at shift FF in sign-off 03, unseen by a repair against clk_ring.
+set_output_delay {*}[at_mean_arrival clk_core] -min 0 -add_delay \
+  [get_ports {fr_ready map*_valid map*_data[*] map*_line[*] map*_sop ring_out_*}]
 estimate_parasitics -placement
 report_worst_slack -min
 report_tns -min

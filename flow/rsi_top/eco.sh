@@ -37,18 +37,33 @@ echo "ECO rsi_top: extracting the routed top"
 run_step extract
 report "as routed"
 
-echo "ECO rsi_top: hold at the fast corner"
-run_step hold CORNERS=fast
-if [[ $(cat "$results/5_4_eco_changed") == 1 ]]; then
-  run_step extract
-  report "after hold repair"
-fi
+# Run one repair step; if it fails, keep the database from before it
+# The failure is printed and written to 5_4_eco_status, which the run
+# record quotes.
+repair() {
+  local step=$1
+  shift
+  cp "$results/5_3_routed.odb" "$results/5_3_routed_before_$step.odb"
+  if ! run_step "$step" "$@"; then
+    cp "$results/5_3_routed_before_$step.odb" "$results/5_3_routed.odb"
+    echo "ECO rsi_top: the $step step failed (see 5_4_eco_$step.log); the database from before it is kept" |
+      tee -a "$results/5_4_eco_status"
+    run_step extract
+    return
+  fi
+  echo "ECO rsi_top: the $step step ended" >>"$results/5_4_eco_status"
+  if [[ $(cat "$results/5_4_eco_changed") == 1 ]]; then
+    run_step extract
+    report "after $step repair"
+  fi
+}
+: >"$results/5_4_eco_status"
 
-echo "ECO rsi_top: setup at the slow corner"
-run_step setup CORNERS=slow
-if [[ $(cat "$results/5_4_eco_changed") == 1 ]]; then
-  run_step extract
-  report "after setup repair"
-fi
+echo "ECO rsi_top: hold at the fast corner"
+repair hold CORNERS=fast
+
+echo "ECO rsi_top: slew, capacitance and setup at the slow corner"
+repair setup CORNERS=slow
+report "at the end"
 cp "$results/5_3_routed.odb" "$results/5_4_eco.odb"
 cp "$results/5_3_routed.odb" "$results/5_route.odb"

@@ -40,6 +40,11 @@ unset_case_analysis $scan_inputs
 set_input_delay {*}[at_mean_arrival clk_core] -min 0 $scan_inputs
 set_input_delay {*}[at_mean_arrival clk_core] -max 0 $scan_inputs
 set_input_delay {*}[at_mean_arrival clk_core] -min 0 -add_delay [get_ports {ring_in_*}]
+# Time the functional outputs for hold against clk_core as well, as shift
+# mode times them against scan_clk: ring_out_valid missed output hold by
+# 59.5 ps at shift FF in sign-off 03, unseen by a repair against clk_ring.
+set_output_delay {*}[at_mean_arrival clk_core] -min 0 -add_delay \
+  [get_ports {fr_ready map*_valid map*_data[*] map*_line[*] map*_sop ring_out_*}]
 read_spef $spef
 
 # Repair hold, stepping round two faults of the resizer
@@ -139,7 +144,7 @@ foreach inst [$block getInsts] {
 # Repair the step's own check, with the fillers out of the way
 set hold_margin $::env(RSI_ECO_HOLD_MARGIN)
 set changed_flag [open $::env(RESULTS_DIR)/5_4_eco_changed w]
-if {($step eq "hold" && $hold >= $hold_margin) || ($step eq "setup" && $setup >= 0.0)} {
+if {$step eq "hold" && $hold >= $hold_margin} {
   utl::info FLW 972 "ECO $step: nothing to repair at $corner."
   puts $changed_flag 0
   close $changed_flag
@@ -151,9 +156,15 @@ if {$step eq "hold"} {
   rsi_repair_hold_routed $hold_margin 10
   rsi_pad_hold $hold_margin 4
 } else {
+  # Slew and capacitance first: in sign-off 03, 52 pins missed the slew
+  # limit at SS, most of them inputs of buffers that repair at global
+  # routing had inserted for capacitance, driven over long routed nets.
+  repair_design -verbose
   # Each move takes several seconds on the routed top, so the moves are
   # bounded as after global routing
-  repair_timing -setup -max_iterations 60 -verbose
+  if {[sta::worst_slack_cmd max] < 0.0} {
+    repair_timing -setup -max_iterations 60 -verbose
+  }
 }
 
 # Legalize only the new and resized cells
@@ -199,7 +210,42 @@ if {[dict size $touched] == 0} {
 global_route -end_incremental
 
 # Route the changed nets and fill again
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_${step}_drc.rpt -verbose 1
+# Detailed routing of an ECO on the routed top stopped ten minutes in with
+# DRT-1231 (a pin without an access point, u_packer.entry_data[38]/SI in
+# route 03) on a pin whose net kept its wires. The wires of each such pin's
+# net are then taken off too, and routing runs again on the kept guides, up
+# to four times.
+proc rsi_route_eco {step} {
+  set block [ord::get_db_block]
+  for {set attempt 0} {$attempt < 4} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_${step}_drc.rpt \
+      -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+    if {$message ne "DRT-1231" || [llength $pins] == 0} {
+      error $message
+    }
+    foreach {match pin} $pins {
+      set pin [string map {\\ {}} $pin]
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        error "DRT-1231 names $pin, whose instance is not in the database"
+      }
+      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      utl::warn FLW 984 "ECO routing found no access point at $pin; its net's wires are taken off and routing runs again."
+    }
+  }
+  utl::error FLW 985 "ECO routing stopped four times on DRT-1231."
+}
+rsi_route_eco $step
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

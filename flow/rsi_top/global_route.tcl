@@ -19,6 +19,32 @@ foreach net [[ord::get_db_block] getNets] {
 }
 utl::info FLW 976 "Non-default rules taken off $cleared nets."
 
+# Route the nets between clock buffers once before the congestion rounds
+# Global routing keeps clock nets on M6 and M7 in its first pass, but its
+# rounds that remove overflow reroute them on any layer: in route 03 the
+# trunk took 305 um for a 123 um run, 100 um of it on M2 to M4, and the
+# clk_div2 root and group nets took 180 to 220 um on M4 and M5. A first pass
+# without those rounds (7 s) routes every such net on M6 and M7 along its
+# shortest tree. Their guides are kept here and put back after the full
+# routing and its repairs (flow/rsi_top/global_route_post.tcl), so that the
+# detailed router follows them.
+global_route -congestion_iterations 0 -allow_congestion
+set ::rsi_clock_guides [dict create]
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK" || ![string match rsi_* [$net getName]]} continue
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set via [$guide getViaLayer]
+    lappend guides [list [[$guide getLayer] getName] [expr {$via eq "NULL" ? "" : [$via getName]}] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isConnectedToTerm]]
+  }
+  if {[llength $guides] > 0} {
+    dict set ::rsi_clock_guides [$net getName] $guides
+  }
+}
+utl::info FLW 979 "Guides of [dict size $::rsi_clock_guides] clock nets kept from the first pass."
+
 # Repair setup only after global routing, for a bounded number of moves
 # Hold was repaired after the tree with the fast corner alone; this session
 # holds both corners, whose divided clocks carry the slow latency at FF.
