@@ -45,6 +45,11 @@ set_input_delay {*}[at_mean_arrival clk_core] -min 0 -add_delay [get_ports {ring
 # 59.5 ps at shift FF in sign-off 03, unseen by a repair against clk_ring.
 set_output_delay {*}[at_mean_arrival clk_core] -min 0 -add_delay \
   [get_ports {fr_ready map*_valid map*_data[*] map*_line[*] map*_sop ring_out_*}]
+# And the functional inputs: rrc_data missed input hold at the RRC's port
+# registers in shift mode by 37.1 ps at FF (33 endpoints) in route 04's
+# first sign-off pass, timed only against clk_div4's mean here.
+set_input_delay {*}[at_mean_arrival clk_core] -min 0 -add_delay \
+  [get_ports {fr_valid fr_data[*] fr_line[*] fr_sop fr_eop rrc_* map*_ready align}]
 read_spef $spef
 
 # Repair hold, stepping round two faults of the resizer
@@ -159,7 +164,11 @@ if {$step eq "hold"} {
   # Slew and capacitance first: in sign-off 03, 52 pins missed the slew
   # limit at SS, most of them inputs of buffers that repair at global
   # routing had inserted for capacitance, driven over long routed nets.
-  repair_design -verbose
+  # With a 20% margin: without one, 30 pins still read over the 320 ps
+  # limit at SS in sign-off after this step in route 04 (worst 431.7 ps at
+  # a wire repeater's input), the routed nets being slower than the
+  # extraction that the step read before it placed its buffers.
+  repair_design -slew_margin 20 -cap_margin 20 -verbose
   # Each move takes several seconds on the routed top, so the moves are
   # bounded as after global routing
   if {[sta::worst_slack_cmd max] < 0.0} {
