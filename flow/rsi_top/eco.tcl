@@ -239,9 +239,14 @@ proc rsi_route_eco {step} {
       error $message
     }
     foreach {match pin} $pins {
-      set pin [string map {\\ {}} $pin]
+      # The router prints the name as the database holds it, brackets
+      # escaped; in route 04 a lookup without the escapes found nothing
       set slash [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      set name [string range $pin 0 [expr {$slash - 1}]]
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $name]]
+      }
       if {$inst eq "NULL"} {
         error "DRT-1231 names $pin, whose instance is not in the database"
       }
