@@ -6,8 +6,19 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 results=$work/results/asap7/rsi_top/base
 margin=${RSI_ECO_HOLD_MARGIN:-5}
 
-# Keep the routed database as it came from the router
-cp "$results/5_route.odb" "$results/5_3_routed.odb"
+# Start from the database as it came from the router
+# This script writes its result back to 5_route.odb, which the final stage
+# reads. In route 04 a second run of the stage therefore started from the
+# first run's result. The router's database is now kept aside, and taken
+# again whenever 5_route.odb is still this script's own last result.
+routed=$results/5_route_as_routed.odb
+if [[ -f $results/5_4_eco_output.sha256 && -f $routed ]] &&
+    (cd "$results" && sha256sum --status -c 5_4_eco_output.sha256); then
+  echo "ECO rsi_top: 5_route.odb is the last ECO's result; starting from the router's database"
+else
+  cp "$results/5_route.odb" "$routed"
+fi
+cp "$routed" "$results/5_3_routed.odb"
 cp "$results/5_route.sdc" "$results/5_3_routed.sdc"
 
 # Run one step of flow/rsi_top/eco.tcl with the flow's settings
@@ -67,3 +78,4 @@ repair setup CORNERS=slow
 report "at the end"
 cp "$results/5_3_routed.odb" "$results/5_4_eco.odb"
 cp "$results/5_3_routed.odb" "$results/5_route.odb"
+(cd "$results" && sha256sum 5_route.odb > 5_4_eco_output.sha256)
