@@ -130,3 +130,66 @@ Net                                  Route 03   Route 04     Route 04 by layer
 ``rsi_div2_branch_group_0_net``      318.2      179.8        M6 86.5, M7 92.7
 ``rsi_clk_ring_trunk_net``           352.3      160.6        M7 119.6, M4 19.9, M6 17.6
 ===================================  =========  ===========  ============================
+
+Second routing
+--------------
+
+With the guide check, global routing put back the guides of 110 nets and
+left ``rsi_div2_branch_group_1_net`` with the full routing's (``FLW-0986``).
+Detailed routing ended with 0 violations.
+
+ECO
+---
+
+The stage ran twice on this routing. Its report sessions, one corner each
+on the extracted top:
+
+===============================  ==============  ==============
+Report                           Fast hold       Slow setup
+===============================  ==============  ==============
+First run, as routed             -2.1 ps         +51.0 ps
+First run, after hold repair     +5.5 ps         +50.9 ps
+First run, after slew and setup  +5.5 ps         +50.8 ps
+Second run, at its start         -10.5 ps        +50.8 ps
+Second run, after hold repair    +7.8 ps         +50.8 ps
+Second run, at its end           +7.8 ps         +50.8 ps
+===============================  ==============  ==============
+
+* The first run's slew and setup step (repair_design without a margin)
+  found 38 slew violations, resized 8 cells, inserted 11 buffers and
+  changed 37 nets. A sign-off pass ``--only slack,clocks,electrical`` on
+  its result read setup, functional hold, output hold and clock slew met,
+  and left hold in shift mode at the RRC's port registers (-37.1 ps at FF,
+  33 endpoints) and 30 slew pins at SS.
+* For the second run (commit ``4c1895b``) the ECO's sessions time the
+  functional inputs against clk_core as shift mode does, and repair_design
+  keeps a 20% margin. Its start reads -10.5 ps because the new input
+  constraints are stricter. Its hold step repaired 18 endpoints with 3
+  buffers (57 nets). Its slew step found 102 violations and inserted 66
+  buffers, but its routing stopped on ``DRT-1231`` at
+  ``u_queue.win_slot[2][88]/SE``, and the retry looked the instance up with
+  the brackets' escapes removed and found nothing; the step was undone
+  (``5_4_eco_status``). The lookup is fixed in commit ``5686fbe``.
+* Because the script wrote its result back to ``5_route.odb``, the second
+  run started from the first run's result, not from the router's database
+  (fixed in commit ``0da7206``). The final database therefore carries the
+  first run's hold and slew changes and the second run's hold repair.
+
+The final database's slew pins are the first run's: 30 at SS, worst 431.7
+ps at ``wire11546/A``. Its input net ``net11546``, from the repeater
+``wire11547`` at the south edge, runs 248.1 um on M2 (133.8 um) and M3
+(111.1 um) around the lower west partition to two repeaters beside the
+spine. Shift-mode hold at FF improved to -17.5 ps over the same 33
+endpoints.
+
+Sign-off
+--------
+
+See ``runs/rsi_top_signoff_04.rst``, and ``runs/exit_criteria.rst`` for the
+clock trees: insertion met at SS and FF (latest 484.8, 487.2 and 465.2 ps
+at SS for clk_core, clk_div2 and clk_div4), every ratio crossing within
+100 ps, skew within a clock 111.6 to 138.6 ps at SS; 37 criteria met, 4 not
+met (27 and 14 in route 03). Flat timing (``scripts/flat_timing.sh``) meets
+every functional path at SS and FF without the mapper multicycles (setup
++50.8 ps at SS, hold +22.5 and +1.6 ps at SS and FF) and misses hold in
+shift mode by 20.0 ps at FF.

@@ -19,3 +19,7 @@ rsi_top_grt_03a,rsi_top,global route,,,,did not converge,not routed,,k-means bra
 rsi_top_grt_03b,rsi_top,global route,-181.4 (repair after 30 moves),,,0,not routed,,rules off; 0 overflow 12.91%; setup repair 15 s a move; stopped for the corrected views
 rsi_line_group_signoff_04,rsi_line_group,signed off,73.1,0,3.1 (shift FF),0,0,7775,SIGNOFF PASS 28 checks; views rewritten with the extracted parasitics read; die area 14271.5 um2 under the 14410 goal
 rsi_top_route_03,rsi_top,routed,-289.9 (ECO report SS),-370.3,-154.3 (ECO report FF),0,0,,k-means branch tree against the budget; 6443 hold buffers at FF alone; repair at global route; ECO hold repair stopped on DRT-1231 so the routed database is kept
+rsi_line_group_release_01,rsi_line_group,signed off,73.1,0,3.1 (shift FF),0,0,7775,signoff run --release: SIGNOFF PASS 29 checks; record within 2% of runs/signoff.csv
+rsi_line_group_signoff_05,rsi_line_group,signed off,73.1,0,3.1 (shift FF),0,0,7775,make signoff RECORD=1 partition run: SIGNOFF PASS 28 checks; same GDS as sign-off 04
+rsi_top_route_04a,rsi_top,routed,+51.0 (ECO report SS),0,-6.7 (ECO report FF),0,2,,window read restructured; no adder map; clock guides from a first pass; two shorts of a clk_div2 group net over u_group3 on M6; stopped after the ECO's hold step
+rsi_top_route_04,rsi_top,routed,+50.8 (ECO report SS),0,+7.8 (ECO report FF),0,0,,guide check against macros; ECO ran twice (second slew step undone on DRT-1231); insertion met; 37 of 41 exit criteria met
