@@ -422,11 +422,11 @@ false path among them. The phase simulation (``make phase``) shows the
 dividers of all five levels in phase after every reset and alignment pulse,
 which these exceptions rely on. Flat timing of both levels
 (``scripts/flat_timing.sh``), which needs no such exception, passes on
-every path between the top and the partitions on route 03 in both modes,
-with the one exception of output hold at the ``map2_valid`` port (-17.9 ps
-at FF), which is the port's hold budget and not a mapper path between
-clocks. That run is the evidence that the routed design meets the mapper
-paths without the multicycles.
+every path between the top and the partitions on route 04 in both modes,
+and on every functional path at SS and FF (worst partition-to-top hold
++1.6 ps at ``map1_valid`` at FF). That run is the evidence that the routed
+design meets the mapper paths without the multicycles. On route 03 the
+same check missed output hold at ``map2_valid`` by 17.9 ps at FF.
 
 Floorplan
 ---------
