@@ -103,8 +103,10 @@ Closed:
   clock). Own checks (`make own-checks` on route 04): 11 passed, 2 failed,
   flat timing (shift hold at FF) and the clock report (skew within a
   clock), both listed below.
-* CI (`make ci`, 10 steps, the window-read proof among them) passed on a
-  clean clone of `ea7d22c` with an empty HOME in 21 minutes.
+* CI (`make ci`, 10 steps, the window-read proof among them) passed on
+  clean clones of `ea7d22c` and of `8467659` with an empty HOME, in 21
+  minutes each; the commit after `8467659` changes only the specification's
+  text.
 
 Open (each with its figure in `signoff/pending`):
 
