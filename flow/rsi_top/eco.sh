@@ -8,18 +8,12 @@ margin=${RSI_ECO_HOLD_MARGIN:-5}
 
 # Start from the database as it came from the router
 # This script writes its result back to 5_route.odb, which the final stage
-# reads. In route 04 a second run of the stage therefore started from the
-# first run's result. The router's database is now kept aside, and taken
-# again whenever 5_route.odb is still this script's own last result.
-routed=$results/5_route_as_routed.odb
-if [[ -f $results/5_4_eco_output.sha256 && -f $routed ]] &&
-    (cd "$results" && sha256sum --status -c 5_4_eco_output.sha256); then
-  echo "ECO rsi_top: 5_route.odb is the last ECO's result; starting from the router's database"
-else
-  cp "$results/5_route.odb" "$routed"
-fi
-cp "$routed" "$results/5_3_routed.odb"
+# reads, so a second run of the stage would start from the first run's
+# result (route 04). It starts instead from 5_3_fillcell.odb, the router's
+# database after filling, of which the flow's 5_route.odb is a copy.
+cp "$results/5_3_fillcell.odb" "$results/5_3_routed.odb"
 cp "$results/5_route.sdc" "$results/5_3_routed.sdc"
+cp "$root/constraints/rsi_top.shift.sdc" "$results/5_3_routed_shift.sdc"
 
 # Run one step of flow/rsi_top/eco.tcl with the flow's settings
 run_step() {
@@ -40,8 +34,9 @@ slack() {
 
 report() {
   run_step report_fast CORNERS=fast
+  run_step report_shift CORNERS=fast
   run_step report_slow CORNERS=slow
-  echo "ECO rsi_top $1: $(slack fast hold) $(slack slow setup)"
+  echo "ECO rsi_top $1: $(slack fast hold) $(slack shift hold) $(slack slow setup)"
 }
 
 echo "ECO rsi_top: extracting the routed top"
@@ -73,9 +68,20 @@ repair() {
 echo "ECO rsi_top: hold at the fast corner"
 repair hold CORNERS=fast
 
+echo "ECO rsi_top: hold in shift mode at the fast corner"
+repair shift_hold CORNERS=fast
+
 echo "ECO rsi_top: slew, capacitance and setup at the slow corner"
 repair setup CORNERS=slow
+
+# Hold again in both modes after the slew step
+# repair_design's buffers on the input nets speed up the very paths that
+# the hold steps slowed down: in route 04 the RRC's input paths met shift
+# hold as routed and missed it by 17.5 ps after the ECO. The hold steps
+# end at once where nothing misses their margin.
+echo "ECO rsi_top: hold in both modes at the fast corner, after the slew step"
+repair hold_again CORNERS=fast
+repair shift_hold_again CORNERS=fast
 report "at the end"
 cp "$results/5_3_routed.odb" "$results/5_4_eco.odb"
 cp "$results/5_3_routed.odb" "$results/5_route.odb"
-(cd "$results" && sha256sum 5_route.odb > 5_4_eco_output.sha256)

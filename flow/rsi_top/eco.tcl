@@ -3,9 +3,23 @@
 # the extract step wrote from 5_3_routed.odb, and writes its routed result
 # back to 5_3_routed.odb.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_routed.odb 5_3_routed.sdc
-set_dont_use $::env(DONT_USE_CELLS)
 set step $::env(RSI_ECO_STEP)
+
+# Shift mode's steps read sign-off's shift constraints alone
+# In route 04, shift mode missed hold at FF by 17.5 ps at the RRC's port
+# registers from rrc_data: shift mode times the functional inputs against
+# scan_clk's mean arrival over all registers, which the func session below
+# can only approximate with clk_core's, about 20 ps later. The shift
+# constraints read over the func ones crashed the timer, so eco.sh puts a
+# copy of them beside the database and the session reads only that.
+set shift [expr {$step in {shift_hold shift_hold_again report_shift}}]
+if {$shift} {
+  set ::clock_tree_built 1
+  load_design 5_3_routed.odb 5_3_routed_shift.sdc
+} else {
+  load_design 5_3_routed.odb 5_3_routed.sdc
+}
+set_dont_use $::env(DONT_USE_CELLS)
 set spef $::env(RESULTS_DIR)/5_3_routed.spef
 
 # Extract with the platform's via resistances, as sign-off does
@@ -24,32 +38,35 @@ if {[llength $::env(CORNERS)] != 1} {
 }
 set corner $::env(CORNERS)
 
-# Read the constraints as the tree stage reads them
-# scan_en is free so that shift paths into SI get hold repair, the ring
-# crossings are hold paths as in shift mode, and the scan inputs and ring
-# inputs are timed against clk_core as shift mode times them against
-# scan_clk.
+set label [expr {$shift ? "shift" : $corner}]
 set ::clock_tree_built 1
-read_sdc $::env(RSI_FLOW_SDC)
-unset_case_analysis [get_ports scan_en]
-set core_clocks [get_clocks {clk_core clk_div2 clk_div4}]
-unset_path_exceptions -hold -from [get_clocks clk_ring] -to $core_clocks
-unset_path_exceptions -hold -from $core_clocks -to [get_clocks clk_ring]
-set scan_inputs [get_ports {scan_in[*]}]
-unset_case_analysis $scan_inputs
-set_input_delay {*}[at_mean_arrival clk_core] -min 0 $scan_inputs
-set_input_delay {*}[at_mean_arrival clk_core] -max 0 $scan_inputs
-set_input_delay {*}[at_mean_arrival clk_core] -min 0 -add_delay [get_ports {ring_in_*}]
-# Time the functional outputs for hold against clk_core as well, as shift
-# mode times them against scan_clk: ring_out_valid missed output hold by
-# 59.5 ps at shift FF in sign-off 03, unseen by a repair against clk_ring.
-set_output_delay {*}[at_mean_arrival clk_core] -min 0 -add_delay \
-  [get_ports {fr_ready map*_valid map*_data[*] map*_line[*] map*_sop ring_out_*}]
-# And the functional inputs: rrc_data missed input hold at the RRC's port
-# registers in shift mode by 37.1 ps at FF (33 endpoints) in route 04's
-# first sign-off pass, timed only against clk_div4's mean here.
-set_input_delay {*}[at_mean_arrival clk_core] -min 0 -add_delay \
-  [get_ports {fr_valid fr_data[*] fr_line[*] fr_sop fr_eop rrc_* map*_ready align}]
+if {!$shift} {
+  # Read the constraints as the tree stage reads them
+  # scan_en is free so that shift paths into SI get hold repair, the ring
+  # crossings are hold paths as in shift mode, and the scan inputs and ring
+  # inputs are timed against clk_core as shift mode times them against
+  # scan_clk.
+  read_sdc $::env(RSI_FLOW_SDC)
+  unset_case_analysis [get_ports scan_en]
+  set core_clocks [get_clocks {clk_core clk_div2 clk_div4}]
+  unset_path_exceptions -hold -from [get_clocks clk_ring] -to $core_clocks
+  unset_path_exceptions -hold -from $core_clocks -to [get_clocks clk_ring]
+  set scan_inputs [get_ports {scan_in[*]}]
+  unset_case_analysis $scan_inputs
+  set_input_delay {*}[at_mean_arrival clk_core] -min 0 $scan_inputs
+  set_input_delay {*}[at_mean_arrival clk_core] -max 0 $scan_inputs
+  set_input_delay {*}[at_mean_arrival clk_core] -min 0 -add_delay [get_ports {ring_in_*}]
+  # Time the functional outputs for hold against clk_core as well, as shift
+  # mode times them against scan_clk: ring_out_valid missed output hold by
+  # 59.5 ps at shift FF in sign-off 03, unseen by a repair against clk_ring.
+  set_output_delay {*}[at_mean_arrival clk_core] -min 0 -add_delay \
+    [get_ports {fr_ready map*_valid map*_data[*] map*_line[*] map*_sop ring_out_*}]
+  # And the functional inputs: rrc_data missed input hold at the RRC's port
+  # registers in shift mode by 37.1 ps at FF (33 endpoints) in route 04's
+  # first sign-off pass, timed only against clk_div4's mean here.
+  set_input_delay {*}[at_mean_arrival clk_core] -min 0 -add_delay \
+    [get_ports {fr_valid fr_data[*] fr_line[*] fr_sop fr_eop rrc_* map*_ready align}]
+}
 read_spef $spef
 
 # Repair hold, stepping round two faults of the resizer
@@ -122,17 +139,17 @@ proc rsi_pad_hold {margin passes} {
   }
 }
 
-proc rsi_slacks {corner} {
+proc rsi_slacks {label} {
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-  puts [format "ECO %s setup: %.1f ps" $corner $setup]
-  puts [format "ECO %s hold: %.1f ps" $corner $hold]
-  puts [format "ECO %s hold endpoints under 0: %d" $corner \
+  puts [format "ECO %s setup: %.1f ps" $label $setup]
+  puts [format "ECO %s hold: %.1f ps" $label $hold]
+  puts [format "ECO %s hold endpoints under 0: %d" $label \
     [sta::endpoint_violation_count min]]
   return [list $setup $hold]
 }
 
-lassign [rsi_slacks $corner] setup hold
+lassign [rsi_slacks $label] setup hold
 if {[string match report_* $step]} {
   report_checks -path_delay max -group_path_count 3 -format full_clock_expanded
   report_checks -path_delay min -group_path_count 3 -format full_clock_expanded
@@ -149,7 +166,7 @@ foreach inst [$block getInsts] {
 # Repair the step's own check, with the fillers out of the way
 set hold_margin $::env(RSI_ECO_HOLD_MARGIN)
 set changed_flag [open $::env(RESULTS_DIR)/5_4_eco_changed w]
-if {$step eq "hold" && $hold >= $hold_margin} {
+if {[string match *hold* $step] && $hold >= $hold_margin} {
   utl::info FLW 972 "ECO $step: nothing to repair at $corner."
   puts $changed_flag 0
   close $changed_flag
@@ -157,7 +174,7 @@ if {$step eq "hold" && $hold >= $hold_margin} {
 }
 remove_fillers
 global_route -start_incremental
-if {$step eq "hold"} {
+if {[string match *hold* $step]} {
   rsi_repair_hold_routed $hold_margin 10
   rsi_pad_hold $hold_margin 4
 } else {
