@@ -130,7 +130,7 @@ top_synth_inputs = $(call rsi_synth_inputs,rsi_top) $(top_stub) \
   $(addprefix $(lg_views)/rsi_line_group,_WC.lib _BC.lib .lef)
 
 .PHONY: rsi_top-stub rsi_top-synth rsi_top-floorplan rsi_top-gp rsi_top-place \
-  rsi_top-cts rsi_top-cts-hold rsi_top-grt rsi_top-route rsi_top-eco rsi_top-final rsi_top-gds \
+  rsi_top-cts rsi_top-cts-hold rsi_top-grt rsi_top-route rsi_top-eco rsi_top-eco-final rsi_top-final rsi_top-gds \
   rsi_top-checks rsi_top-timing rsi_top-floorplan-check rsi_top-clean
 
 rsi_top-stub:
@@ -175,12 +175,13 @@ rsi_top-route: rsi_top-grt
 	$(call rsi_stage,rsi_top,$(top_work),route,grt,5_route.odb,,$(rsi_route_steps),$(top_settings))
 
 # The top's ECO stage (flow/rsi_top/eco.sh) repairs hold with the fast
-# corner alone and setup with the slow corner alone on the extracted
+# corner alone, in func and in shift mode, and setup with the slow corner alone on the extracted
 # parasitics, in report sessions that read exactly sign-off's figures. A
 # repair step that fails leaves the database from before it, and says so.
 rsi_top-eco: rsi_top-route
 	$(RSI_ROOT)/flow/lib/stage.sh $(top_work)/stamps eco route $(top_results)/5_4_eco.odb \
-	  '$(RSI_DONT_USE)' $(addprefix $(RSI_ROOT)/flow/rsi_top/,eco.sh eco.tcl) -- \
+	  '$(RSI_DONT_USE)' $(addprefix $(RSI_ROOT)/flow/rsi_top/,eco.sh eco.tcl) \
+	  $(RSI_ROOT)/constraints/rsi_top.shift.sdc -- \
 	  env RSI_DONT_USE='$(RSI_DONT_USE)' RSI_THREADS=$(RSI_THREADS) RSI_ECO_HOLD_MARGIN=10 \
 	  $(RSI_ROOT)/flow/rsi_top/eco.sh $(top_work)
 
@@ -189,8 +190,18 @@ rsi_top-eco-script:
 	env RSI_DONT_USE='$(RSI_DONT_USE)' RSI_THREADS=$(RSI_THREADS) RSI_ECO_HOLD_MARGIN=10 \
 	  $(RSI_ROOT)/flow/rsi_top/eco.sh $(top_work)
 
-rsi_top-final: rsi_top-eco
-	$(call rsi_stage,rsi_top,$(top_work),final,eco,6_final.odb,,$(rsi_final_steps),$(top_settings))
+# The final ECO (flow/rsi_top/eco_final.sh) reads the parasitics before the
+# constraints, as sign-off does, puts repeaters on the nets that run around
+# a partition, and repairs hold in shift mode at the fast corner.
+rsi_top-eco-final: rsi_top-eco
+	$(RSI_ROOT)/flow/lib/stage.sh $(top_work)/stamps eco_final eco $(top_results)/5_5_eco.odb \
+	  '$(RSI_DONT_USE)' $(addprefix $(RSI_ROOT)/flow/rsi_top/,eco_final.sh eco_final.tcl) \
+	  $(addprefix $(RSI_ROOT)/constraints/rsi_top.,func.sdc shift.sdc) -- \
+	  env RSI_DONT_USE='$(RSI_DONT_USE)' RSI_THREADS=$(RSI_THREADS) RSI_ECO_HOLD_MARGIN=10 \
+	  $(RSI_ROOT)/flow/rsi_top/eco_final.sh $(top_work)
+
+rsi_top-final: rsi_top-eco-final
+	$(call rsi_stage,rsi_top,$(top_work),final,eco_final,6_final.odb,,$(rsi_final_steps),$(top_settings))
 
 rsi_top-gds: rsi_top-final
 	$(call rsi_stage,rsi_top,$(top_work),gds,final,6_final.gds, \

@@ -1,0 +1,66 @@
+#!/usr/bin/env bash
+# rsi_top final ECO: long-net repeaters and shift-mode hold
+#
+# Runs on the ECO stage's result (5_4_eco.odb), in sessions that read the
+# extracted parasitics before the constraints, as sign-off does. The ECO
+# stage's sessions read the constraints first, so the mean clock arrival
+# that each port budget is timed against was taken without wire delay; in
+# route 04 its shift session then read +10.7 ps of hold where sign-off read
+# -17.0 ps at the same database. Its slew step placed repeaters by the
+# pins' estimated wires, which cannot see that a net from the south band to
+# the spine runs around a partition, through the channel beside the banks,
+# on M2 and M3 (net11546: 248 um routed for 132 um between its pins, 444 ps
+# of slew at SS against 320 ps).
+set -euo pipefail
+work=$1
+root=$(cd "$(dirname "$0")/../.." && pwd)
+results=$work/results/asap7/rsi_top/base
+margin=${RSI_ECO_HOLD_MARGIN:-10}
+
+cp "$results/5_4_eco.odb" "$results/5_5_eco.odb"
+cp "$results/5_route.sdc" "$results/5_5_eco.sdc"
+# load_design reads an SDC before the parasitics; the sessions read their
+# own constraints after them
+echo "# No constraints: flow/rsi_top/eco_final.tcl reads them after the parasitics" \
+  > "$results/5_5_unconstrained.sdc"
+
+run_step() {
+  local step=$1
+  shift
+  make --no-print-directory -f "$FLOW_HOME/Makefile" \
+    DESIGN_CONFIG="$root/flow/rsi_top/config.mk" WORK_HOME="$work" \
+    RSI_ROOT="$root" NUM_CORES="${RSI_THREADS:-8}" DONT_USE_CELLS="$RSI_DONT_USE" \
+    RSI_PARTITION=views RSI_PARTITION_STUB="$work/rsi_line_group_stub.v" \
+    RUN_SCRIPT="$root/flow/rsi_top/eco_final.tcl" RUN_LOG_NAME_STEM="5_5_eco_$step" \
+    RSI_ECO_STEP="$step" RSI_ECO_HOLD_MARGIN="$margin" "$@" run
+}
+
+slack() {
+  grep -h "^ECO $1 $2:" "$work/logs/asap7/rsi_top/base/5_5_eco_report_$1.log" | tail -n 1
+}
+
+report() {
+  local title=$1
+  shift
+  run_step extract
+  local step
+  for step in "$@"; do
+    run_step "report_$step" CORNERS=$([[ $step == slow ]] && echo slow || echo fast)
+  done
+  echo "ECO final rsi_top $title: $(for step in "$@"; do
+    case $step in
+      fast) slack fast hold ;;
+      shift) slack shift hold ;;
+      slow) echo "$(slack slow setup) $(slack slow slew)" ;;
+    esac
+  done | tr '\n' ' ')"
+}
+
+echo "ECO final rsi_top: extracting the ECO stage's result"
+report "before" shift slow
+echo "ECO final rsi_top: nets over the slew margin at SS"
+run_step find_long CORNERS=slow
+echo "ECO final rsi_top: repeaters on those nets, hold in shift mode at FF"
+run_step repair CORNERS=fast
+report "after" fast shift slow
+cp "$results/5_5_eco.odb" "$results/5_route.odb"
