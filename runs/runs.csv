@@ -23,3 +23,6 @@ rsi_line_group_release_01,rsi_line_group,signed off,73.1,0,3.1 (shift FF),0,0,77
 rsi_line_group_signoff_05,rsi_line_group,signed off,73.1,0,3.1 (shift FF),0,0,7775,make signoff RECORD=1 partition run: SIGNOFF PASS 28 checks; same GDS as sign-off 04
 rsi_top_route_04a,rsi_top,routed,+51.0 (ECO report SS),0,-6.7 (ECO report FF),0,2,,window read restructured; no adder map; clock guides from a first pass; two shorts of a clk_div2 group net over u_group3 on M6; stopped after the ECO's hold step
 rsi_top_route_04,rsi_top,routed,+50.8 (ECO report SS),0,+7.8 (ECO report FF),0,0,,guide check against macros; ECO ran twice (second slew step undone on DRT-1231); insertion met; 37 of 41 exit criteria met
+rsi_top_route_05,rsi_top,routed,+50.8 (ECO report SS),0,+9.5 (shift FF) / +10.0 (func FF),0,0,,route 04 routing; ECO stage of 09e2cfc rerun from the router database; new final ECO stage: 21 long-net repeaters and shift hold with the ICG arcs opened; its figures equal sign-off's
+rsi_line_group_signoff_06,rsi_line_group,signed off,73.1,0,3.1 (shift FF),0,0,7775,make signoff RECORD=1 at e4ebfd3: SIGNOFF PASS 28 checks; same GDS as sign-off 04
+rsi_top_signoff_05,rsi_top,signed off,50.8,0,7.3 (shift SS),0,0,8264,make signoff RECORD=1 at e4ebfd3: SIGNOFF PASS 30 checks on route 05; own checks 11 of 13; exit criteria 37 of 41

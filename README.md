@@ -12,7 +12,7 @@ SRAMs and an output framer.
 ![rsi_top routed](runs/rsi_top_final_small.png)
 
 The picture is the routed top `rsi_top` (metals M2 to M7 of its GDS, route
-04, flow of commit `4c1895b`): the four partitions in the east with their
+05, flow of commit `e4ebfd3`): the four partitions in the east with their
 interleaver SRAMs along their outer edges and their pins facing the spine
 between the partition rows, and the eight queue banks in two rows in the
 west. A larger copy is `runs/rsi_top_final.png`, and the routed partition
@@ -20,37 +20,35 @@ is `runs/rsi_line_group_final.png`.
 
 ## State
 
-The design is not signed off: the partition is, the top is not.
+Both levels are signed off by `signoff`; the project's own checks and the
+exit-criteria record still list two misses, so the design as a whole is
+not closed.
 
 * `rsi_line_group`: SIGNOFF PASS, 28 passed, in the full run of `make
-  signoff RECORD=1` (sign-off 05, `runs/rsi_line_group_signoff_05.rst`),
-  and SIGNOFF PASS, 29 passed, in `signoff run --release` (release run 01,
-  `runs/rsi_line_group_release_01.rst`), both on the partition routed by
-  the flow of commit `75aa158`, unchanged since.
-* `rsi_top`: route 04 (`runs/rsi_top_route_04.rst`, flow of commit
-  `4c1895b`) and its full `signoff run --record` (sign-off 04,
-  `runs/rsi_top_signoff_04.rst`) ended SIGNOFF OPEN (not signed off): 28 passed; open: slack, electrical. Two classes stay
-  open, each under a row of `signoff/pending`: hold in shift mode at the
-  RRC's input registers (-17.5 ps at FF, 33 endpoints) and signal slew at
-  30 pins at SS (worst 431.7 ps against 320 ps). Setup, functional hold,
-  output hold, clock slew, insertion and every ratio-crossing skew are
-  now met.
-* `make signoff` was started end to end; its partition run finished
-  (sign-off 05), and the rest was stopped so that the top's ECO could run
-  again with a fix. The top's sign-off, the own checks and the
-  exit-criteria record then ran one by one on the final database.
-* The queue controller's RTL changed after RTL freeze, with its report
-  (commit `cc6f6a4`): its window read was restructured, proved equivalent
-  to the frozen RTL register for register (`scripts/prove_window_read.sh`).
+  signoff RECORD=1` at commit `e4ebfd3` (sign-off 06,
+  `runs/rsi_line_group_signoff_06.rst`), on the partition routed by the
+  flow of commit `75aa158`, unchanged since; SIGNOFF PASS, 29 passed, in
+  `signoff run --release` (release run 01,
+  `runs/rsi_line_group_release_01.rst`) on the same partition.
+* `rsi_top`: SIGNOFF PASS, 30 passed, in the same `make signoff RECORD=1`
+  (sign-off 05, `runs/rsi_top_signoff_05.rst`), on route 05
+  (`runs/rsi_top_route_05.rst`): route 04's routing with the ECO stage of
+  commit `09e2cfc` and the final ECO stage of commit `e4ebfd3`.
+* The same `make signoff` ended "not signed off" because of the project's
+  own checks: 11 passed, 2 failed (flat timing: shift hold at FF inside the
+  partitions; clock report: skew within a clock), and the exit-criteria
+  record has 37 criteria met and 4 not (skew within a clock). Both are
+  rows of `signoff/pending`.
 
 ## Targets and results
 
 Timing is at SS (0.63 V, 100 C) and FF with 5% OCV and extracted
 parasitics. The SRAM views are typical-only, so every figure that rests on
-them is an estimate. Partition figures: sign-off 05 and release run 01.
-Top figures: route 04 and its sign-off 04, the exit-criteria record
-(`runs/exit_criteria.rst`) and the own checks on the routed netlists and
-sign-off SPEF of both levels, all on the flow of commit `4c1895b`.
+them is an estimate. Partition figures: sign-off 06 and release run 01.
+Top figures: sign-off 05 on route 05, and the exit-criteria record
+(`runs/exit_criteria.rst`) and the own checks of the same `make signoff`,
+which read the routed netlists and sign-off SPEF of both levels; all at
+commit `e4ebfd3`.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
@@ -58,22 +56,22 @@ sign-off SPEF of both levels, all on the flow of commit `4c1895b`.
 | Same, a 16-entry DTU beside 8-entry ones | outside the full-rate condition | 92.04% (`workload +deep`) | recorded, see the specification |
 | Setup, rsi_line_group | slack at least 0, func and shift, SS and FF | +73.1 ps (func SS), +6.9 ns (shift SS) | met |
 | Hold, rsi_line_group | slack at least 0 | func +34.3 / +9.1 ps (SS / FF), shift +28.4 / +3.1 ps | met |
-| Setup, rsi_top | slack at least 0, func and shift, SS and FF | func +50.8 / +329.3 / +394.4 ps (SS / TT / FF); shift +1.92 ns at SS | met |
-| Hold, rsi_top, func | slack at least 0 | +22.5 / +16.0 / +5.6 ps (SS / TT / FF) | met |
-| Hold, rsi_top, shift | slack at least 0 | +6.6 / +0.9 ps (SS / TT); -17.5 ps at FF, 33 endpoints at the RRC's port registers | open |
+| Setup, rsi_top | slack at least 0, func and shift, SS and FF | func +50.8 / +329.2 / +381.6 ps (SS / TT / FF); shift +1.92 ns at SS | met |
+| Hold, rsi_top, func | slack at least 0 | +22.4 / +16.0 / +10.0 ps (SS / TT / FF) | met |
+| Hold, rsi_top, shift | slack at least 0 | +7.3 / +11.0 / +9.5 ps (SS / TT / FF) | met |
 | Output hold, rsi_top | slack at least 0 | met in both modes at every corner | met |
-| Flat timing across the hierarchy | slack at least 0 | func met at SS and FF without the mapper multicycles (setup +50.8 ps SS, hold +22.5 / +1.6 ps SS / FF); shift hold -20.0 ps at FF (`scripts/flat_timing.sh`) | open in shift |
-| Insertion delay | 600 ps to clk_core sinks, 700 ps to divided sinks | latest arrival with derate at SS: clk_core 484.8 ps, clk_div2 487.2 ps, clk_div4 465.2 ps; at FF 313.8, 303.4 and 306.7 ps | met |
-| Skew within a clock | 100 ps | with the 5% derate, latest late less earliest early arrival: SS 111.6 / 138.6 / 137.1 ps, FF 84.3 / 94.1 / 109.9 ps (clk_core / clk_div2 / clk_div4) | open at SS and for clk_div4 at FF |
+| Flat timing across the hierarchy | slack at least 0 | func met at SS and FF without the mapper multicycles; shift hold -16.8 ps at FF at the partitions' clk_core to clk_ring synchronizers (`scripts/flat_timing.sh`) | open in shift at FF |
+| Insertion delay | 600 ps to clk_core sinks, 700 ps to divided sinks | latest arrival with derate at SS: clk_core 484.8 ps, clk_div2 486.6 ps, clk_div4 464.8 ps; at FF 313.7, 303.2 and 306.3 ps | met |
+| Skew within a clock | 100 ps | with the 5% derate, latest late less earliest early arrival: SS 111.2 / 138.0 / 136.6 ps, FF 84.2 / 93.8 / 109.5 ps (clk_core / clk_div2 / clk_div4) | open at SS, and for clk_div4 at FF |
 | Skew across ratios, launch to capture | 100 ps | every crossing within 100 ps at SS and FF (0 paths over) | met |
-| Clock slew | 60 ps at TT | met at every register clock pin (`clocks` check) | met |
-| Signal slew, rsi_top | 320 ps | 30 pins over at SS, 5 at TT and FF, worst 431.7 ps | open |
+| Clock slew | 60 ps at TT | 29.8 ps at most (`clocks` check) | met |
+| Signal slew, rsi_top | 320 ps | met at every corner (`electrical` check) | met |
 | SLVT share | at most 25% of cells, each level and overall | met at both levels and overall (`scripts/check_vt_share.tcl`, own checks) | met |
-| Outlines | top 2:1 at most 125,100 um2, partition 1.5:1 at most 14,410 um2 | 500 x 250 um; partition die 14,271.5 um2, 1.52:1 core | met |
+| Outlines | top 2:1 at most 125,100 um2, partition 1.5:1 at most 14,410 um2 | 500 x 250 um (125,011 um2); partition die 14,271.5 um2, 1.52:1 core | met |
 | Channels between partitions | at most 12 um | 11.72 and 11.88 um | met |
 | Layers | partition M1 to M6, top M1 to M7 | as specified (`scripts/check_layers.py`) | met |
-| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.52%; top 1.36% (9.5 mV) on the worst rail with the partitions counted (sign-off 04) | met |
-| DRC, LVS | clean | partition clean (sign-off 05); top clean (sign-off 04) | met |
+| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.52%; top 1.36% (9.5 mV) on the worst rail with the partitions counted | met |
+| DRC, LVS | clean | partition clean (sign-off 06); top clean (sign-off 05) | met |
 | Size, estimated | 25,000 cells per partition, 18,000 top | 28,942 logic cells in the partition; top 48,508 logic cells; 54,984 cells and 8,694 flip-flops at the top by unit (`scripts/unit_cells.tcl`), accounted for in the specification | recorded |
 | Mutants | 85% of 30, 70% of 20 in control logic | partition 93% and 90%; top 97% and 90% (29 of 30; `div4_seen` proved to change no output) | met |
 | Coverage | 90% of lines and branches | partition 100% and 97.0%, top 100% and 98.9% | met, in CI |
@@ -83,58 +81,61 @@ sign-off SPEF of both levels, all on the flow of commit `4c1895b`.
 
 Closed:
 
-* `rsi_line_group`: SIGNOFF PASS in a full run and in a release run, with
+* `rsi_line_group`: SIGNOFF PASS in full runs and in a release run, with
   views that carry its wire delay; its timing models agree with flat timing
   of its boundary paths (`scripts/model_vs_flat.sh`).
-* Top setup: the queue controller's window read now lets every line select
-  its own entry before the line choice (proved equivalent to the frozen
-  RTL), and the top's adders are mapped without the platform's full-adder
-  map. The path that missed by 289.9 ps meets, and func setup is +50.8 ps
-  at SS.
-* Top clocks: global routing's overflow rounds had moved the clock nets to
-  M2 to M5; the flow now keeps every tree net's guides from a first pass on
-  M6 and M7 (the trunk is routed 127.9 um for a 123 um run, against 305 um).
-  Insertion meets at both corners, every ratio crossing is within 100 ps,
-  and clock slew meets since each SRAM has a clock buffer of its own.
-* Top hold in functional mode and output hold in both modes, after an ECO
-  stage that now runs in the flow (hold with the fast corner alone,
-  repair_design and setup with the slow corner alone, DRT-1231 retried).
+* `rsi_top`: SIGNOFF PASS in a full run. Setup (+50.8 ps at SS) rests on
+  the queue controller's restructured window read (proved equivalent to
+  the frozen RTL) and on adders mapped without the platform's full-adder
+  map; the clock trees keep their M6 and M7 guides from a first global
+  routing pass, and each SRAM has its own clock buffer.
+* Shift hold and signal slew at the top, the two classes that sign-off 04
+  left open, are closed by a final ECO stage (`flow/rsi_top/eco_final.sh`).
+  Its sessions read the parasitics before the constraints, as sign-off
+  does, and read the fast SEQ libraries with the ICG's conditional arc
+  opened: with test_mode at 1 the flow's OpenSTA passed no rising edge
+  through the division gates and left their registers untimed, which is
+  why the ECO stage's shift session read +10.7 ps where sign-off read
+  -17.0 ps. With both fixes its figures equal sign-off's. It puts a
+  repeater on each of the 21 nets over 272 ps at SS, most of them nets
+  that the router had taken round a west partition through the channel
+  beside the banks on M2 and M3 (`test_mode` ran 248 um for 132 um between
+  its pins), and repairs shift hold (78 buffers).
 * The exit-criteria record: 37 criteria met, 4 not met (skew within a
-  clock). Own checks (`make own-checks` on route 04): 11 passed, 2 failed,
-  flat timing (shift hold at FF) and the clock report (skew within a
-  clock), both listed below.
-* CI (`make ci`, 10 steps, the window-read proof among them) passed on
-  clean clones of `ea7d22c` and of `8467659` with an empty HOME, in 21
-  minutes each; the commit after `8467659` changes only the specification's
-  text.
+  clock). Insertion meets at both corners and every ratio crossing is
+  within 100 ps.
+* CI (`make ci`, 10 steps) passed on clean clones of `ea7d22c` and of
+  `8467659` with an empty HOME, in 21 minutes each; the commits since then
+  change the top's ECO stages, scripts outside CI and the records.
 
 Open (each with its figure in `signoff/pending`):
 
-* Hold in shift mode at the RRC's port registers, from `rrc_data` and
-  `rrc_valid`: shift mode times the functional inputs against scan_clk's
-  mean arrival over all registers, and the ECO's hold session against
-  clk_core's, about 20 ps later. A hold step with the shift constraints
-  themselves was not run.
-* Signal slew at 30 pins at SS: the ECO's slew step (repair_design with a
-  20% margin) stopped on DRT-1231 in its routing, and its handler looked
-  up the named pin without the brackets' escapes, so the step was undone
-  and its database before it kept (`5_4_eco_status`). The lookup is fixed
-  in commit `5686fbe`; that fix had not been through a sign-off run when this was written. The worst pin's net runs 248 um on M2
-  and M3 around the lower west partition from a repeater at the south
-  edge.
-* Skew within a clock: 111.6 to 138.6 ps at SS with the 5% derate, which
-  alone spreads a 450 ps tree by about 45 ps; without derate the tree stage
-  put every sink within 67 ps (395.7 to 462.3 ps).
+* Skew within a clock at SS (111.2 to 138.0 ps) and for clk_div4 at FF
+  (109.5 ps), against 100 ps. Inside each partition the divided sinks
+  arrive 42 ps (clk_div2) and 68 ps (clk_div4) before its clk_core sinks,
+  and the top's ratio crossings, already within 0.2 to 15 ps of their own
+  100 ps limit, hold the top's divided trees to its clk_core tree; the
+  top's clk_div2 tree spreads 85.4 ps by itself. Two routed attempts
+  missed; the third needs a new partition run and finer leaf balancing at
+  the top, and was not run.
+* Flat shift hold at FF, -16.8 ps, at each partition's clk_core to
+  clk_ring synchronizer first stages: the top delivers each partition's
+  clk_ring pin 29 ps after its clk_core pin in shift mode, which the
+  partition's model hides from sign-off. Not repaired.
+* The partitions' input pins on the nets from the south edge (`scan_in`,
+  `ring_in_data`) see up to 669.5 ps of slew at SS. The partition's views
+  carry no slew limit, so sign-off judges neither level there.
 * The partition's ECO script still reports slack in its extraction
   session, where the timer has no parasitics; its decision to repair rests
-  on those figures.
+  on those figures. The top's ECO stage (before the final ECO stage) has
+  the same two timing faults in its shift steps; the final stage repairs
+  what they miss.
 * `div4_seen` in the output framer serves no function (proved); its
   removal is an RTL change of the partition left for the next release.
 * The planned repeaters for the queue buses and mapper streams along the
   spine were not placed by query; repair places them.
-* `make signoff` has not given a result end to end, `make handoff` was not
-  run from a clean checkout, and release 1.0 was not made: the top is not
-  signed off.
+* Stage keys hold the checkout's path, so a clone in another folder runs
+  every stage again (several hours) rather than reusing a build cache.
 
 STAGE_DEPTH stays at 16. Each staging entry costs about 1,050 cells, so a
 depth of 8 would come nearer the 25,000-cell estimate, but at 8 entries the
