@@ -425,8 +425,11 @@ which these exceptions rely on. Flat timing of both levels
 every path between the top and the partitions on route 04 in both modes,
 and on every functional path at SS and FF (worst partition-to-top hold
 +1.6 ps at ``map1_valid`` at FF). That run is the evidence that the routed
-design meets the mapper paths without the multicycles. On route 03 the
-same check missed output hold at ``map2_valid`` by 17.9 ps at FF.
+design meets the mapper paths without the multicycles. On route 05 (the
+own checks of sign-off 05) the same check again passes every functional
+path at SS and FF, with partition-to-top hold +2.0 ps at ``map1_valid``
+at FF. On route 03 it missed output hold at ``map2_valid`` by 17.9 ps at
+FF.
 
 Floorplan
 ---------

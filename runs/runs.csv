@@ -26,3 +26,5 @@ rsi_top_route_04,rsi_top,routed,+50.8 (ECO report SS),0,+7.8 (ECO report FF),0,0
 rsi_top_route_05,rsi_top,routed,+50.8 (ECO report SS),0,+9.5 (shift FF) / +10.0 (func FF),0,0,,route 04 routing; ECO stage of 09e2cfc rerun from the router database; new final ECO stage: 21 long-net repeaters and shift hold with the ICG arcs opened; its figures equal sign-off's
 rsi_line_group_signoff_06,rsi_line_group,signed off,73.1,0,3.1 (shift FF),0,0,7775,make signoff RECORD=1 at e4ebfd3: SIGNOFF PASS 28 checks; same GDS as sign-off 04
 rsi_top_signoff_05,rsi_top,signed off,50.8,0,7.3 (shift SS),0,0,8264,make signoff RECORD=1 at e4ebfd3: SIGNOFF PASS 30 checks on route 05; own checks 11 of 13; exit criteria 37 of 41
+rsi_top_release_01,rsi_top,signed off,50.8,0,7.3 (shift SS),0,0,8264,signoff run --release on route 05: SIGNOFF PASS 31 checks
+rsi_line_group_release_02,rsi_line_group,signed off,73.1,0,3.1 (shift FF),0,0,7775,signoff run --release: SIGNOFF PASS 29 checks; same GDS as release run 01
