@@ -24,16 +24,20 @@ Both levels are signed off by `signoff`; the project's own checks and the
 exit-criteria record still list two misses, so the design as a whole is
 not closed.
 
+* Release 1.0 (`doc/release.rst`) hands over route 05 of the top and the
+  partition of sign-offs 04 to 06, with the two misses below open.
 * `rsi_line_group`: SIGNOFF PASS, 28 passed, in the full run of `make
   signoff RECORD=1` at commit `e4ebfd3` (sign-off 06,
   `runs/rsi_line_group_signoff_06.rst`), on the partition routed by the
   flow of commit `75aa158`, unchanged since; SIGNOFF PASS, 29 passed, in
-  `signoff run --release` (release run 01,
-  `runs/rsi_line_group_release_01.rst`) on the same partition.
+  `signoff run --release` (release run 02,
+  `runs/rsi_line_group_release_02.rst`) on the same partition.
 * `rsi_top`: SIGNOFF PASS, 30 passed, in the same `make signoff RECORD=1`
   (sign-off 05, `runs/rsi_top_signoff_05.rst`), on route 05
   (`runs/rsi_top_route_05.rst`): route 04's routing with the ECO stage of
-  commit `09e2cfc` and the final ECO stage of commit `e4ebfd3`.
+  commit `09e2cfc` and the final ECO stage of commit `e4ebfd3`; SIGNOFF
+  PASS, 31 passed, in `signoff run --release` (release run 01,
+  `runs/rsi_top_release_01.rst`) on the same database.
 * The same `make signoff` ended "not signed off" because of the project's
   own checks: 11 passed, 2 failed (flat timing: shift hold at FF inside the
   partitions; clock report: skew within a clock), and the exit-criteria
@@ -44,7 +48,7 @@ not closed.
 
 Timing is at SS (0.63 V, 100 C) and FF with 5% OCV and extracted
 parasitics. The SRAM views are typical-only, so every figure that rests on
-them is an estimate. Partition figures: sign-off 06 and release run 01.
+them is an estimate. Partition figures: sign-off 06 and release run 02.
 Top figures: sign-off 05 on route 05, and the exit-criteria record
 (`runs/exit_criteria.rst`) and the own checks of the same `make signoff`,
 which read the routed netlists and sign-off SPEF of both levels; all at
@@ -81,10 +85,10 @@ commit `e4ebfd3`.
 
 Closed:
 
-* `rsi_line_group`: SIGNOFF PASS in full runs and in a release run, with
+* `rsi_line_group`: SIGNOFF PASS in full runs and in release runs, with
   views that carry its wire delay; its timing models agree with flat timing
   of its boundary paths (`scripts/model_vs_flat.sh`).
-* `rsi_top`: SIGNOFF PASS in a full run. Setup (+50.8 ps at SS) rests on
+* `rsi_top`: SIGNOFF PASS in a full run and in a release run. Setup (+50.8 ps at SS) rests on
   the queue controller's restructured window read (proved equivalent to
   the frozen RTL) and on adders mapped without the platform's full-adder
   map; the clock trees keep their M6 and M7 guides from a first global
@@ -104,6 +108,11 @@ Closed:
 * The exit-criteria record: 37 criteria met, 4 not met (skew within a
   clock). Insertion meets at both corners and every ratio crossing is
   within 100 ps.
+* The hand-off set: `make handoff` ran at commit `5c036d8` in this
+  checkout with no local changes, on the stage results of its build folder,
+  and wrote 21 files with their manifest; each SDC, read back alone, timed
+  as its source. `make pin-order-check` passed on route 05 (207 top pins,
+  140 partition pins).
 * CI (`make ci`, 10 steps) passed on clean clones of `ea7d22c` and of
   `8467659` with an empty HOME, in 21 minutes each; the commits since then
   change the top's ECO stages, scripts outside CI and the records.
@@ -172,5 +181,6 @@ The test command is `make ci`. The documents are in `doc/`: the
 specification (`specification.rst`), the port and register interface
 (`interface.rst`), the unit connections (`units.rst`), the queue models
 (`queue_models.rst`), the verification plan (`verification.rst`), the
-integration notes (`integration.rst`) and the review table
-(`design_review.rst`). Run records are in `runs/`.
+integration notes (`integration.rst`), the review table
+(`design_review.rst`) and the release notes (`release.rst`). Run records
+are in `runs/`.
