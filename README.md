@@ -113,9 +113,9 @@ Closed:
   and wrote 21 files with their manifest; each SDC, read back alone, timed
   as its source. `make pin-order-check` passed on route 05 (207 top pins,
   140 partition pins).
-* CI (`make ci`, 10 steps) passed on clean clones of `ea7d22c` and of
-  `8467659` with an empty HOME, in 21 minutes each; the commits since then
-  change the top's ECO stages, scripts outside CI and the records.
+* CI (`make ci`, 10 steps) passed on a clean clone of `5c036d8` with an
+  empty HOME, in 19.5 minutes; the commit after it, `1a0b048` (tag
+  `v1.0`), changes only the README and the release notes.
 
 Open (each with its figure in `signoff/pending`):
 
