@@ -313,6 +313,63 @@ foreach kind {top->partition partition->top} {
       [format "worst %.1f ps, limit %.1f ps, at %s" $crossing_worst($check,$kind) $slack_limit [get_full_name $crossing_end($check,$kind)]]
   }
 }
+
+# Slew over both levels, at SS
+# Each level's sign-off judges its own standard cells' pins, but the top's
+# model of a partition carries no slew limit at its pins, and the
+# partition's own sign-off assumes a BUFx2 driving each input. Flat, the
+# partition's first and last cells see the slew that the top's wires give
+# them. The SRAMs' pins are left out, as sign-off leaves them.
+if {$mode eq "func" && $corner eq "SS"} {
+  set slew_limit [expr {[info exists ::env(FLAT_SLEW_LIMIT_PS)] ? $::env(FLAT_SLEW_LIMIT_PS) : 320.0}]
+  set_max_transition $slew_limit [current_design]
+  report_check_types -max_slew -violators -no_line_splits > $out/slew.rpt
+  set channel [open $out/slew.rpt]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set violated 0
+  set over [dict create]
+  set worst_pin ""
+  set worst_slew 0.0
+  foreach line $lines {
+    if {[string match *VIOLATED* $line]} {
+      incr violated
+    }
+    if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> name limit slew]} {
+      continue
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+      set pin [get_pins -quiet $name]
+    }
+    if {[llength $pin] != 1 || $pin eq "NULL"} {
+      continue
+    }
+    set cell [get_name [[$pin instance] cell]]
+    if {[string match fakeram* $cell]} {
+      dict incr over "SRAM pins, not judged"
+      continue
+    }
+    dict incr over [level_of $name]
+    if {$slew > $worst_slew} {
+      set worst_slew $slew
+      set worst_pin $name
+    }
+  }
+  set parsed [tcl::mathop::+ 0 {*}[dict values $over]]
+  set judged [expr {$parsed - ([dict exists $over "SRAM pins, not judged"] ? [dict get $over "SRAM pins, not judged"] : 0)}]
+  if {$parsed != $violated} {
+    flat_result 0 "$session slew" "parsed $parsed of $violated violations in $out/slew.rpt"
+  } else {
+    set detail [format "%d standard-cell pins over %.0f ps" $judged $slew_limit]
+    if {$judged} {
+      append detail [format ", worst %.1f ps at %s; by level: %s" $worst_slew $worst_pin \
+        [join [lmap {level count} $over {expr {"$level $count"}}] ", "]]
+    }
+    flat_result [expr {$judged == 0}] "$session slew" $detail
+  }
+}
+
 flat_result [expr {![llength $holes]}] "$session check_setup" \
   "[llength $unconstrained] unconstrained endpoints, $held held by scan_en, [llength $holes] failing and [expr {[llength $warnings] - [llength $holes]}] noted kinds of warning"
 puts $results "DONE"

@@ -1,5 +1,15 @@
 #!/usr/bin/env bash
-# rsi_top final ECO: long-net repeaters and shift-mode hold
+# rsi_top final ECO: partition ring pins, long-net repeaters and shift-mode
+# hold
+#
+# The repair step first takes delay buffers off each partition ring branch
+# until the partitions' clk_ring pins arrive no later than their clk_core
+# pins in shift mode at FF (flat timing read -16.8 ps of hold in route 05 at
+# the partitions' clk_core to clk_ring synchronizers, which the partition's
+# timing model hides), then puts a repeater on each net whose standard-cell
+# or partition pins see more than 272 ps of slew at SS, then repairs hold in
+# shift mode. Repeaters go in over up to three rounds, each on a new
+# extraction.
 #
 # Runs on the ECO stage's result (5_4_eco.odb), in sessions that read the
 # extracted parasitics before the constraints, as sign-off does. The ECO
@@ -50,17 +60,27 @@ report() {
   echo "ECO final rsi_top $title: $(for step in "$@"; do
     case $step in
       fast) slack fast hold ;;
-      shift) slack shift hold ;;
-      slow) echo "$(slack slow setup) $(slack slow slew)" ;;
+      shift) echo "$(slack shift hold) $(slack shift 'ring gap w') $(slack shift 'ring gap e')" ;;
+      slow) echo "$(slack slow setup) $(slack slow slew) $(slack slow 'partition slew')" ;;
     esac
   done | tr '\n' ' ')"
 }
 
 echo "ECO final rsi_top: extracting the ECO stage's result"
 report "before" shift slow
-echo "ECO final rsi_top: nets over the slew margin at SS"
-run_step find_long CORNERS=slow
-echo "ECO final rsi_top: repeaters on those nets, hold in shift mode at FF"
-run_step repair CORNERS=fast
-report "after" fast shift slow
+# A repeater halfway along a long net can leave either half over the
+# margin: on route 05's ECO result one round left 15 nets over 272 ps (3 cell
+# pins and 3 partition pins over 320 ps). Each later round takes the nets that the
+# last extraction still finds, up to three rounds.
+for round in 1 2 3; do
+  echo "ECO final rsi_top round $round: nets over the slew margin at SS"
+  run_step find_long CORNERS=slow RSI_ECO_ROUND=$round
+  if [[ $round -gt 1 && ! -s $results/5_5_eco_long_nets.txt ]]; then
+    echo "ECO final rsi_top round $round: no net over the margin"
+    break
+  fi
+  echo "ECO final rsi_top round $round: ring pins to the core pins, repeaters on those nets, hold in shift mode at FF"
+  run_step repair CORNERS=fast RSI_ECO_ROUND=$round
+  report "after round $round" fast shift slow
+done
 cp "$results/5_5_eco.odb" "$results/5_route.odb"

@@ -6,6 +6,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(RSI_ROOT)/flow/lib/clock_gate_arcs.tcl
 set step $::env(RSI_ECO_STEP)
+set round [expr {[info exists ::env(RSI_ECO_ROUND)] ? $::env(RSI_ECO_ROUND) : 1}]
 set shift [expr {$step in {repair report_shift}}]
 
 # Shift mode holds test_mode, and so each division gate's SE, at 1, where
@@ -53,6 +54,53 @@ read_spef $spef
 set ::clock_tree_built 1
 read_sdc $::env(RSI_ROOT)/constraints/rsi_top.[expr {$shift ? "shift" : "func"}].sdc
 
+# Clock arrival at a pin, late (max) or early (min), in ps
+proc rsi_arrival {name minmax} {
+  sta::worst_slack_cmd $minmax
+  set pin [get_pins $name]
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise $minmax]
+  if {$path eq "NULL"} {
+    utl::error FLW 985 "$name has no $minmax clock arrival."
+  }
+  return [sta::time_sta_ui [$path arrival]]
+}
+
+# How late each partition's clk_ring pin is against its clk_core pin, in
+# shift mode at FF: the late ring arrival less the early core arrival, worst
+# partition of each side. The partition's own sign-off gives both pins one
+# arrival, and its ring tree is longer than its core tree (by 54.2 ps from
+# the pin to u_ring.u_status_sync in route 05, FF), so its clk_core to
+# clk_ring synchronizers hold only where the top delivers clk_ring no later
+# than clk_core. In route 05 the top delivered it 29.1 ps later (u_group1),
+# and flat timing read -16.8 ps of hold there at FF, which the partition's
+# timing model hides from the top's sign-off.
+proc rsi_ring_gaps {} {
+  set gaps {}
+  foreach side {w e} {
+    set net [$::block findNet rsi_clk_ring_part_${side}_net]
+    if {$net eq "NULL"} {
+      utl::error FLW 984 "No net rsi_clk_ring_part_${side}_net."
+    }
+    set gap ""
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![string match rsi_line_group [[$inst getMaster] getName]]} continue
+      set name [$inst getName]
+      set g [expr {[rsi_arrival $name/clk_ring max] - [rsi_arrival $name/clk_core min]}]
+      utl::info FLW 983 [format "%s: clk_ring pin late %.1f ps, clk_core pin early %.1f ps, gap %.1f ps" \
+        $name [rsi_arrival $name/clk_ring max] [rsi_arrival $name/clk_core min] $g]
+      if {$gap eq "" || $g > $gap} {
+        set gap $g
+      }
+    }
+    if {$gap eq ""} {
+      utl::error FLW 982 "No partition on rsi_clk_ring_part_${side}_net."
+    }
+    dict set gaps $side $gap
+  }
+  return $gaps
+}
+
 # Pins whose slew is over a limit, from the timer's report
 proc rsi_slew_over {limit file} {
   set_max_transition $limit [current_design]
@@ -79,15 +127,26 @@ if {[string match report_* $step]} {
     # 320 ps is the sign-off slew limit at every corner
     set over [rsi_slew_over 320 $::env(RESULTS_DIR)/5_5_eco_slew_$step.rpt]
     set cells 0
-    set blocks 0
+    set partitions 0
+    set srams 0
     dict for {pin slew} $over {
-      if {[[[sta::sta_to_db_inst [[get_pins $pin] instance]] getMaster] isBlock]} {
-        incr blocks
+      set master [[sta::sta_to_db_inst [[get_pins $pin] instance]] getMaster]
+      if {[$master getName] eq "rsi_line_group"} {
+        incr partitions
+      } elseif {[$master isBlock]} {
+        incr srams
       } else {
         incr cells
       }
     }
-    puts [format "ECO %s slew: %d cell pins over 320 ps (and %d partition or SRAM pins)" $label $cells $blocks]
+    puts [format "ECO %s slew: %d cell pins over 320 ps" $label $cells]
+    puts [format "ECO %s partition slew: %d partition pins over 320 ps" $label $partitions]
+    puts [format "ECO %s SRAM slew: %d SRAM pins over 320 ps" $label $srams]
+  }
+  if {$shift} {
+    dict for {side gap} [rsi_ring_gaps] {
+      puts [format "ECO %s ring gap %s: %.1f ps" $label $side $gap]
+    }
   }
   report_checks -path_delay min -group_path_count 3 -format full_clock_expanded
   exit
@@ -135,12 +194,16 @@ if {$step eq "find_long"} {
   set over [rsi_slew_over 272 $::env(RESULTS_DIR)/5_5_eco_slew_find.rpt]
   set channels [rsi_channels]
   set nets {}
-  # Pins of the partitions and SRAMs are left out: sign-off judges the
-  # standard cells' pins against the limit
+  # The SRAMs' pins are left out. A partition's pins count as its first and
+  # last cells' pins do: the partition was signed off with a BUFx2 driving
+  # each input, and its first cells see the slew that the top delivers
+  # there (up to 688 ps at SS in route 05, at ring_in_data and scan_in
+  # from the south band), which neither level's sign-off judges.
   dict for {pin slew} $over {
     set sta_pin [get_pins $pin]
     set inst [sta::sta_to_db_inst [$sta_pin instance]]
-    if {[[$inst getMaster] isBlock]} continue
+    set master [$inst getMaster]
+    if {[$master isBlock] && [$master getName] ne "rsi_line_group"} continue
     set net [sta::sta_to_db_net [$sta_pin net]]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
     dict set nets [$net getName] $net
@@ -195,6 +258,55 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# Partition ring pins no later than the partition core pins
+# The clock tree stage balanced each partition's clk_ring pin as if the
+# partition's ring tree were as long as its core tree, and padded the ring
+# branches with BUFx4 delay buffers (rsi_pad_clk_ring_part_<side>_<n>). The
+# last of them are taken out again, each by its own cell delay at this
+# corner, until the gap of rsi_ring_gaps is at most zero. The paths from
+# the partitions' ring registers to the top then have less hold; the hold
+# repair below sees them through the partition's timing model.
+set ring_nets {}
+dict for {side gap} [rsi_ring_gaps] {
+  set pads {}
+  foreach inst [$block getInsts] {
+    if {[regexp "^rsi_pad_clk_ring_part_${side}_(\\d+)\$" [$inst getName] -> index]} {
+      lappend pads [list $index $inst]
+    }
+  }
+  set pads [lmap pad [lsort -integer -index 0 $pads] {lindex $pad 1}]
+  set removed 0
+  set left $gap
+  while {$left > 0 && [llength $pads] > 0} {
+    set inst [lindex $pads end]
+    set pads [lrange $pads 0 end-1]
+    set name [$inst getName]
+    set delay [expr {[rsi_arrival $name/Y max] - [rsi_arrival $name/A max]}]
+    set in_net [[$inst findITerm A] getNet]
+    set out_net [[$inst findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        lappend loads $iterm
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $in_net
+    }
+    odb::dbNet_destroy $out_net
+    dict set ring_nets [$in_net getName] $in_net
+    set left [expr {$left - $delay}]
+    incr removed
+    utl::info FLW 981 [format "Removed %s (%.1f ps), gap now about %.1f ps" $name $delay $left]
+  }
+  if {$left > 0} {
+    utl::warn FLW 980 [format "The %s ring branch has no delay buffer left, %.1f ps of gap remain." $side $left]
+  }
+  utl::info FLW 979 [format "Ring branch %s: gap %.1f ps, %d delay buffers removed" $side $gap $removed]
+}
+
 set stream [open $long_nets]
 set index 0
 foreach line [split [read $stream] "\n"] {
@@ -209,7 +321,15 @@ foreach line [split [read $stream] "\n"] {
   set loads {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
-      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      set pin [get_pins -quiet $pin_name]
+      if {[llength $pin] != 1} {
+        # A partition's bus pin, which the pattern would read as a range
+        set pin [sta::find_pin $pin_name]
+        if {$pin eq "NULL"} {
+          set pin {}
+        }
+      }
       if {[llength $pin] != 1} {
         utl::error FLW 998 "No single timer pin for a load of $name."
       }
@@ -217,7 +337,7 @@ foreach line [split [read $stream] "\n"] {
     }
   }
   insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net $name -load_pins $loads \
-    -location [list $x $y] -buffer_name rsi_long_$index -net_name rsi_long_${index}_net
+    -location [list $x $y] -buffer_name rsi_long_r${round}_$index -net_name rsi_long_r${round}_${index}_net
   incr index
 }
 close $stream
@@ -247,7 +367,7 @@ if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin} {
       set iterm [[$block findInst [string range $pin 0 [expr {$slash - 1}]]] findITerm \
         [string range $pin [expr {$slash + 1}] end]]
       lassign [$iterm getAvgXY] - x y
-      set name rsi_final_pad_${pass}_$pad
+      set name rsi_final_pad_r${round}_${pass}_$pad
       insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [[$iterm getNet] getName] -load_pins [list $pin] \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
         -buffer_name $name -net_name ${name}_net
@@ -272,7 +392,7 @@ foreach inst $unchanged {
 }
 
 # Take the wires off every net of a new, resized or moved cell
-set touched [dict create]
+set touched $ring_nets
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] [$inst getLocation]]
