@@ -8,8 +8,11 @@
 # the partitions' clk_core to clk_ring synchronizers, which the partition's
 # timing model hides), then puts a repeater on each net whose standard-cell
 # or partition pins see more than 272 ps of slew at SS, then repairs hold in
-# shift mode. Repeaters go in over up to three rounds, each on a new
-# extraction.
+# shift mode. Outputs that a partition drives get a delay buffer where
+# their functional hold at FF, read through the partition's model, is under
+# the hold margin plus 10 ps (flat timing reads those paths up to 9.3 ps
+# worse than the model). Repeaters and buffers go in over up to three
+# rounds, each on a new extraction.
 #
 # Runs on the ECO stage's result (5_4_eco.odb), in sessions that read the
 # extracted parasitics before the constraints, as sign-off does. The ECO
@@ -26,6 +29,7 @@ work=$1
 root=$(cd "$(dirname "$0")/../.." && pwd)
 results=$work/results/asap7/rsi_top/base
 margin=${RSI_ECO_HOLD_MARGIN:-10}
+port_margin=$((margin + 10))
 
 cp "$results/5_4_eco.odb" "$results/5_5_eco.odb"
 cp "$results/5_route.sdc" "$results/5_5_eco.sdc"
@@ -42,7 +46,7 @@ run_step() {
     RSI_ROOT="$root" NUM_CORES="${RSI_THREADS:-8}" DONT_USE_CELLS="$RSI_DONT_USE" \
     RSI_PARTITION=views RSI_PARTITION_STUB="$work/rsi_line_group_stub.v" \
     RUN_SCRIPT="$root/flow/rsi_top/eco_final.tcl" RUN_LOG_NAME_STEM="5_5_eco_$step" \
-    RSI_ECO_STEP="$step" RSI_ECO_HOLD_MARGIN="$margin" "$@" run
+    RSI_ECO_STEP="$step" RSI_ECO_HOLD_MARGIN="$margin" RSI_ECO_PORT_HOLD_MARGIN="$port_margin" "$@" run
 }
 
 slack() {
@@ -75,11 +79,13 @@ report "before" shift slow
 for round in 1 2 3; do
   echo "ECO final rsi_top round $round: nets over the slew margin at SS"
   run_step find_long CORNERS=slow RSI_ECO_ROUND=$round
-  if [[ $round -gt 1 && ! -s $results/5_5_eco_long_nets.txt ]]; then
-    echo "ECO final rsi_top round $round: no net over the margin"
+  echo "ECO final rsi_top round $round: partition-driven outputs under the port hold margin at FF"
+  run_step find_ports CORNERS=fast RSI_ECO_ROUND=$round
+  if [[ $round -gt 1 && ! -s $results/5_5_eco_long_nets.txt && ! -s $results/5_5_eco_port_pads.txt ]]; then
+    echo "ECO final rsi_top round $round: no net over the margin and no output under it"
     break
   fi
-  echo "ECO final rsi_top round $round: ring pins to the core pins, repeaters on those nets, hold in shift mode at FF"
+  echo "ECO final rsi_top round $round: ring pins to the core pins, repeaters on those nets, output delay buffers, hold in shift mode at FF"
   run_step repair CORNERS=fast RSI_ECO_ROUND=$round
   report "after round $round" fast shift slow
 done

@@ -35,6 +35,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set spef $::env(RESULTS_DIR)/5_5_eco.spef
 set long_nets $::env(RESULTS_DIR)/5_5_eco_long_nets.txt
+set port_pads $::env(RESULTS_DIR)/5_5_eco_port_pads.txt
 
 if {$step eq "extract"} {
   foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
@@ -187,6 +188,47 @@ proc rsi_channels {} {
       [expr {($left + [$box xMin]) / 2}] [expr {([$box xMax] + $right) / 2}]]
   }
   return $channels
+}
+
+# Output ports that a partition drives, with less functional hold at FF
+# than the port margin
+# The partition's timing model reads its clock-to-output arcs later than
+# flat timing does: in route 06 before this step, map1_valid had +8.2 ps of
+# hold at FF with the model and -1.1 ps flat (the arc from the clk_core pin
+# to map_valid 144.6 ps against about 138 ps). Sign-off times the model,
+# and the project's flat timing must pass too, so these ports get a delay
+# buffer ahead of their output buffer wherever the model gives them less
+# than the ECO's hold margin plus 10 ps. Each line of the file: the output
+# buffer's input pin and the port's slack (ps).
+if {$step eq "find_ports"} {
+  set margin $::env(RSI_ECO_PORT_HOLD_MARGIN)
+  set paths [find_timing_paths -path_delay min -to [all_outputs] -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max $margin]
+  set stream [open $port_pads w]
+  set count 0
+  foreach path $paths {
+    set start [get_property $path startpoint]
+    set inst [sta::sta_to_db_inst [$start instance]]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne "rsi_line_group"} continue
+    set port [get_full_name [get_property $path endpoint]]
+    set slack [get_property $path slack]
+    set bterm [$::block findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      utl::error FLW 902 "Output $port has no net."
+    }
+    set driver [[$bterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      utl::warn FLW 903 "Output $port is not driven by a buffer and gets no delay buffer."
+      continue
+    }
+    puts $stream [format "%s/A %.1f" [[$driver getInst] getName] $slack]
+    utl::info FLW 904 [format "Output %s: hold %.1f ps from %s, delay buffer ahead of %s" \
+      $port $slack [get_full_name $start] [[$driver getInst] getName]]
+    incr count
+  }
+  close $stream
+  utl::info FLW 905 "$count partition-driven outputs under $margin ps of hold at $corner."
+  exit
 }
 
 if {$step eq "find_long"} {
@@ -342,6 +384,25 @@ foreach line [split [read $stream] "\n"] {
 }
 close $stream
 utl::info FLW 989 "$index repeaters inserted."
+
+# Delay buffers ahead of the partition-driven outputs of find_ports
+set stream [open $port_pads]
+set index 0
+foreach line [split [read $stream] "\n"] {
+  set fields [split $line " "]
+  if {[llength $fields] != 2} continue
+  set pin_name [lindex $fields 0]
+  set slash [string last / $pin_name]
+  set iterm [[$block findInst [string range $pin_name 0 [expr {$slash - 1}]]] findITerm \
+    [string range $pin_name [expr {$slash + 1}] end]]
+  lassign [$iterm getAvgXY] - x y
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [[$iterm getNet] getName] -load_pins [list $pin_name] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name rsi_port_pad_r${round}_$index -net_name rsi_port_pad_r${round}_${index}_net
+  incr index
+}
+close $stream
+utl::info FLW 906 "$index delay buffers ahead of partition-driven outputs."
 
 # Hold in shift mode, with padding for what the repair leaves
 set hold_margin $::env(RSI_ECO_HOLD_MARGIN)
