@@ -28,3 +28,6 @@ rsi_line_group_signoff_06,rsi_line_group,signed off,73.1,0,3.1 (shift FF),0,0,77
 rsi_top_signoff_05,rsi_top,signed off,50.8,0,7.3 (shift SS),0,0,8264,make signoff RECORD=1 at e4ebfd3: SIGNOFF PASS 30 checks on route 05; own checks 11 of 13; exit criteria 37 of 41
 rsi_top_release_01,rsi_top,signed off,50.8,0,7.3 (shift SS),0,0,8264,signoff run --release on route 05: SIGNOFF PASS 31 checks
 rsi_line_group_release_02,rsi_line_group,signed off,73.1,0,3.1 (shift FF),0,0,7775,signoff run --release: SIGNOFF PASS 29 checks; same GDS as release run 01
+rsi_top_route_06,rsi_top,routed,+49.4 (ECO report SS),0,+10.1 (shift FF) / +7.8 (func FF),0,0,,route 05's ECO result; final ECO of 1a7e9d2: 4 delay buffers off the partition ring branches; 112 repeaters in two rounds with partition pins counted; 79 hold buffers
+rsi_line_group_signoff_07,rsi_line_group,signed off,73.1,0,3.1 (shift FF),0,0,7775,make signoff RECORD=1 at 1a7e9d2: SIGNOFF PASS 28 checks; same GDS as sign-off 04
+rsi_top_signoff_06,rsi_top,signed off,49.4,0,7.8 (func FF),0,0,8277,make signoff RECORD=1 at 1a7e9d2: SIGNOFF PASS 30 checks on route 06; own checks 11 of 13 (flat func FF hold -1.1 ps at map1_valid; skew); exit criteria 37 of 41
