@@ -428,8 +428,12 @@ and on every functional path at SS and FF (worst partition-to-top hold
 design meets the mapper paths without the multicycles. On route 05 (the
 own checks of sign-off 05) the same check again passes every functional
 path at SS and FF, with partition-to-top hold +2.0 ps at ``map1_valid``
-at FF. On route 03 it missed output hold at ``map2_valid`` by 17.9 ps at
-FF.
+at FF. On route 07 (the own checks of sign-off 07) it passes every path in
+both modes at SS and FF, with the mapper outputs behind the final ECO's
+delay buffers and partition-to-top hold at FF +9.5 ps at its worst
+(``u_transmit.credit_return[3]``). On route 03 it missed output hold at
+``map2_valid`` by 17.9 ps at FF, and on route 06 at ``map1_valid`` by
+1.1 ps at FF.
 
 Floorplan
 ---------

@@ -38,13 +38,15 @@ that no check judged:
   partition's own sign-off gives both pins one arrival and passes (+3.1 ps
   at FF); the top's sign-off reads the partition's model, which has no
   path between the two pins.
-* The partitions' pins saw up to 688 ps of slew at SS (70 partition pins
-  over 320 ps in the stage's own report: ``ring_in_data`` and
-  ``ring_in_valid`` of ``u_group0`` and ``u_group3``, ``scan_in`` of all
-  four, ``qb_data`` and ``qb_line`` of ``u_group1``, resets and
-  ``test_mode``). Flat timing with a new slew check (below) on route 05
-  found 65 standard-cell pins over 320 ps inside the partitions, worst
-  688.7 ps at ``u_group0/hold5774/A``.
+* The partitions' pins saw up to 669.5 ps of slew at SS in route 05 (60
+  partition pins over 320 ps in the final ECO's report of route 05:
+  ``ring_in_data`` and ``ring_in_valid`` of ``u_group0`` and ``u_group3``,
+  ``scan_in`` of all four, ``qb_data`` and ``qb_line`` of ``u_group1``,
+  resets and ``test_mode``). Flat timing with a new slew check (below) on
+  route 05 found 65 standard-cell pins over 320 ps inside the partitions,
+  worst 688.7 ps at ``u_group0/hold5774/A``. On the ECO stage's result,
+  where the final ECO stage starts, its own report counts 70 partition
+  pins over 320 ps.
 
 What changed (commit ``1a7e9d2``)
 ---------------------------------

@@ -12,7 +12,7 @@ SRAMs and an output framer.
 ![rsi_top routed](runs/rsi_top_final_small.png)
 
 The picture is the routed top `rsi_top` (metals M2 to M7 of its GDS, route
-05, flow of commit `e4ebfd3`): the four partitions in the east with their
+07, flow of commit `d0b8431`): the four partitions in the east with their
 interleaver SRAMs along their outer edges and their pins facing the spine
 between the partition rows, and the eight queue banks in two rows in the
 west. A larger copy is `runs/rsi_top_final.png`, and the routed partition
@@ -20,39 +20,34 @@ is `runs/rsi_line_group_final.png`.
 
 ## State
 
-Both levels are signed off by `signoff`; the project's own checks and the
-exit-criteria record still list two misses, so the design as a whole is
-not closed.
+Both levels are signed off by `signoff`, and flat timing across the two
+levels now passes in both modes at SS and FF. One of the project's own
+checks still misses (skew within a clock), so the design as a whole is not
+closed.
 
-* Release 1.0 (`doc/release.rst`) hands over route 05 of the top and the
-  partition of sign-offs 04 to 06, with the two misses below open.
 * `rsi_line_group`: SIGNOFF PASS, 28 passed, in the full run of `make
-  signoff RECORD=1` at commit `e4ebfd3` (sign-off 06,
-  `runs/rsi_line_group_signoff_06.rst`), on the partition routed by the
-  flow of commit `75aa158`, unchanged since; SIGNOFF PASS, 29 passed, in
-  `signoff run --release` (release run 02,
-  `runs/rsi_line_group_release_02.rst`) on the same partition.
-* `rsi_top`: SIGNOFF PASS, 30 passed, in the same `make signoff RECORD=1`
-  (sign-off 05, `runs/rsi_top_signoff_05.rst`), on route 05
-  (`runs/rsi_top_route_05.rst`): route 04's routing with the ECO stage of
-  commit `09e2cfc` and the final ECO stage of commit `e4ebfd3`; SIGNOFF
-  PASS, 31 passed, in `signoff run --release` (release run 01,
-  `runs/rsi_top_release_01.rst`) on the same database.
+  signoff RECORD=1` at commit `d0b8431` (sign-off 08,
+  `runs/rsi_line_group_signoff_08.rst`), on the partition routed by the
+  flow of commit `75aa158`, unchanged since.
+* `rsi_top`: SIGNOFF PASS, 30 passed, in the same `make signoff RECORD=1` (sign-off
+  07, `runs/rsi_top_signoff_07.rst`), on route 07
+  (`runs/rsi_top_route_07.rst`): route 04's routing, the ECO stage of
+  commit `09e2cfc` and the final ECO stage of commit `d0b8431`.
 * The same `make signoff` ended "not signed off" because of the project's
-  own checks: 11 passed, 2 failed (flat timing: shift hold at FF inside the
-  partitions; clock report: skew within a clock), and the exit-criteria
-  record has 37 criteria met and 4 not (skew within a clock). Both are
-  rows of `signoff/pending`.
+  own checks: 12 passed, 1 failed (clock report: skew within a clock), and
+  the exit-criteria record has 37 criteria met, 4 not met. Skew is a row of
+  `signoff/pending`.
+* Release 1.0 (`doc/release.rst`, tag `v1.0`) handed over route 05, with
+  flat shift hold and skew open; route 07 closes the first.
 
 ## Targets and results
 
 Timing is at SS (0.63 V, 100 C) and FF with 5% OCV and extracted
 parasitics. The SRAM views are typical-only, so every figure that rests on
-them is an estimate. Partition figures: sign-off 06 and release run 02.
-Top figures: sign-off 05 on route 05, and the exit-criteria record
-(`runs/exit_criteria.rst`) and the own checks of the same `make signoff`,
-which read the routed netlists and sign-off SPEF of both levels; all at
-commit `e4ebfd3`.
+them is an estimate. Partition figures: sign-off 08. Top figures: sign-off
+07 on route 07, and the exit-criteria record (`runs/exit_criteria.rst`)
+and the own checks of the same `make signoff`, which read the routed
+netlists and SPEF of both levels; all at commit `d0b8431`.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
@@ -60,22 +55,22 @@ commit `e4ebfd3`.
 | Same, a 16-entry DTU beside 8-entry ones | outside the full-rate condition | 92.04% (`workload +deep`) | recorded, see the specification |
 | Setup, rsi_line_group | slack at least 0, func and shift, SS and FF | +73.1 ps (func SS), +6.9 ns (shift SS) | met |
 | Hold, rsi_line_group | slack at least 0 | func +34.3 / +9.1 ps (SS / FF), shift +28.4 / +3.1 ps | met |
-| Setup, rsi_top | slack at least 0, func and shift, SS and FF | func +50.8 / +329.2 / +381.6 ps (SS / TT / FF); shift +1.92 ns at SS | met |
-| Hold, rsi_top, func | slack at least 0 | +22.4 / +16.0 / +10.0 ps (SS / TT / FF) | met |
-| Hold, rsi_top, shift | slack at least 0 | +7.3 / +11.0 / +9.5 ps (SS / TT / FF) | met |
+| Setup, rsi_top | slack at least 0, func and shift, SS and FF | func +49.4 / +328.5 / +382.3 ps (SS / TT / FF); shift +1.92 ns at SS | met |
+| Hold, rsi_top, func | slack at least 0 | +21.1 / +15.5 / +10.1 ps (SS / TT / FF) | met |
+| Hold, rsi_top, shift | slack at least 0 | +13.3 / +15.5 / +10.1 ps (SS / TT / FF) | met |
 | Output hold, rsi_top | slack at least 0 | met in both modes at every corner | met |
-| Flat timing across the hierarchy | slack at least 0 | func met at SS and FF without the mapper multicycles; shift hold -16.8 ps at FF at the partitions' clk_core to clk_ring synchronizers (`scripts/flat_timing.sh`) | open in shift at FF |
-| Insertion delay | 600 ps to clk_core sinks, 700 ps to divided sinks | latest arrival with derate at SS: clk_core 484.8 ps, clk_div2 486.6 ps, clk_div4 464.8 ps; at FF 313.7, 303.2 and 306.3 ps | met |
-| Skew within a clock | 100 ps | with the 5% derate, latest late less earliest early arrival: SS 111.2 / 138.0 / 136.6 ps, FF 84.2 / 93.8 / 109.5 ps (clk_core / clk_div2 / clk_div4) | open at SS, and for clk_div4 at FF |
+| Flat timing across the hierarchy | slack at least 0 | met in func and shift at SS and FF without the mapper multicycles; worst hold +1.3 ps (shift FF, clk_ring to clk_core synchronizers inside the partitions) and +9.1 ps (func FF) (`scripts/flat_timing.sh`) | met |
+| Insertion delay | 600 ps to clk_core sinks, 700 ps to divided sinks | latest arrival with derate at SS: clk_core 487.4 ps, clk_div2 489.1 ps, clk_div4 467.4 ps; at FF 315.9, 305.3 and 308.6 ps | met |
+| Skew within a clock | 100 ps | with the 5% derate, latest late less earliest early arrival: SS 110.3 / 141.6 / 140.3 ps, FF 86.6 / 96.1 / 112.0 ps (clk_core / clk_div2 / clk_div4) | open at SS, and for clk_div4 at FF |
 | Skew across ratios, launch to capture | 100 ps | every crossing within 100 ps at SS and FF (0 paths over) | met |
 | Clock slew | 60 ps at TT | 29.8 ps at most (`clocks` check) | met |
-| Signal slew, rsi_top | 320 ps | met at every corner (`electrical` check) | met |
+| Signal slew | 320 ps | top: met at every corner (`electrical` check); across the boundary, flat at SS: no standard-cell pin of either level over 320 ps (`scripts/flat_timing.sh`; route 05 had 65 inside the partitions, up to 688.7 ps) | met |
 | SLVT share | at most 25% of cells, each level and overall | met at both levels and overall (`scripts/check_vt_share.tcl`, own checks) | met |
 | Outlines | top 2:1 at most 125,100 um2, partition 1.5:1 at most 14,410 um2 | 500 x 250 um (125,011 um2); partition die 14,271.5 um2, 1.52:1 core | met |
 | Channels between partitions | at most 12 um | 11.72 and 11.88 um | met |
 | Layers | partition M1 to M6, top M1 to M7 | as specified (`scripts/check_layers.py`) | met |
 | Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.52%; top 1.36% (9.5 mV) on the worst rail with the partitions counted | met |
-| DRC, LVS | clean | partition clean (sign-off 06); top clean (sign-off 05) | met |
+| DRC, LVS | clean | partition clean (sign-off 08); top clean (sign-off 07) | met |
 | Size, estimated | 25,000 cells per partition, 18,000 top | 28,942 logic cells in the partition; top 48,508 logic cells; 54,984 cells and 8,694 flip-flops at the top by unit (`scripts/unit_cells.tcl`), accounted for in the specification | recorded |
 | Mutants | 85% of 30, 70% of 20 in control logic | partition 93% and 90%; top 97% and 90% (29 of 30; `div4_seen` proved to change no output) | met |
 | Coverage | 90% of lines and branches | partition 100% and 97.0%, top 100% and 98.9% | met, in CI |
@@ -88,11 +83,12 @@ Closed:
 * `rsi_line_group`: SIGNOFF PASS in full runs and in release runs, with
   views that carry its wire delay; its timing models agree with flat timing
   of its boundary paths (`scripts/model_vs_flat.sh`).
-* `rsi_top`: SIGNOFF PASS in a full run and in a release run. Setup (+50.8 ps at SS) rests on
-  the queue controller's restructured window read (proved equivalent to
-  the frozen RTL) and on adders mapped without the platform's full-adder
-  map; the clock trees keep their M6 and M7 guides from a first global
-  routing pass, and each SRAM has its own clock buffer.
+* `rsi_top`: SIGNOFF PASS in full runs and in a release run. Setup
+  (+49.4 ps at SS) rests on the queue controller's restructured window
+  read (proved equivalent to the frozen RTL) and on adders mapped without
+  the platform's full-adder map; the clock trees keep their M6 and M7
+  guides from a first global routing pass, and each SRAM has its own clock
+  buffer.
 * Shift hold and signal slew at the top, the two classes that sign-off 04
   left open, are closed by a final ECO stage (`flow/rsi_top/eco_final.sh`).
   Its sessions read the parasitics before the constraints, as sign-off
@@ -100,40 +96,50 @@ Closed:
   opened: with test_mode at 1 the flow's OpenSTA passed no rising edge
   through the division gates and left their registers untimed, which is
   why the ECO stage's shift session read +10.7 ps where sign-off read
-  -17.0 ps. With both fixes its figures equal sign-off's. It puts a
-  repeater on each of the 21 nets over 272 ps at SS, most of them nets
-  that the router had taken round a west partition through the channel
-  beside the banks on M2 and M3 (`test_mode` ran 248 um for 132 um between
-  its pins), and repairs shift hold (78 buffers).
-* The exit-criteria record: 37 criteria met, 4 not met (skew within a
-  clock). Insertion meets at both corners and every ratio crossing is
-  within 100 ps.
-* The hand-off set: `make handoff` ran at commit `5c036d8` in this
-  checkout with no local changes, on the stage results of its build folder,
-  and wrote 21 files with their manifest; each SDC, read back alone, timed
-  as its source. `make pin-order-check` passed on route 05 (207 top pins,
-  140 partition pins).
-* CI (`make ci`, 10 steps) passed on a clean clone of `5c036d8` with an
-  empty HOME, in 19.5 minutes; the commit after it, `1a0b048` (tag
-  `v1.0`), changes only the README and the release notes.
+  -17.0 ps. With both fixes its figures equal sign-off's.
+* Flat timing across the two levels (`scripts/flat_timing.sh`) passes in
+  both modes at SS and FF, and its new slew check finds no standard-cell
+  pin of either level over 320 ps at SS (route 07). The final ECO stage
+  now also
+  * takes four delay buffers off the top's partition ring branches, so that
+    each partition's clk_ring pin arrives no later than its clk_core pin in
+    shift mode at FF: the top's tree stage had balanced the ring pins with
+    the partition's clk_core latency, while the partition's ring tree is
+    longer, and flat shift hold missed by 16.8 ps at the partitions'
+    clk_core to clk_ring synchronizers (route 05), which the partition's
+    model hides from sign-off;
+  * puts repeaters on the nets whose partition pins were over the slew
+    limit (up to 669.5 ps at SS in route 05, on `ring_in_data`, `scan_in`,
+    `qb_data` and others), 112 repeaters in two rounds in all;
+  * puts a delay buffer ahead of each partition-driven output with less
+    than 20 ps of hold at FF through the partition's model (59 buffers on
+    40 mapper outputs), since the model has only the late clock to output
+    and is optimistic for hold by 9.2 to 12.8 ps at FF (route 06:
+    `map1_valid` -1.1 ps flat, +8.2 ps through the model).
+* The exit-criteria record: 37 criteria met, 4 not met (skew within a clock). Insertion
+  meets at both corners and every ratio crossing is within 100 ps.
+* The hand-off set: `make handoff` last ran at commit `5c036d8` (route
+  05), in this checkout with no local changes, on the stage results of its
+  build folder, and wrote 21 files with their manifest; each SDC, read back
+  alone, timed as its source. `make pin-order-check` passed on route 05
+  (207 top pins, 140 partition pins).
+* CI (`make ci`, 10 steps) passed on a clean clone of `d0b8431` with an
+  empty HOME, in 17.6 minutes; the commits after it change only run
+  records and documents.
 
 Open (each with its figure in `signoff/pending`):
 
-* Skew within a clock at SS (111.2 to 138.0 ps) and for clk_div4 at FF
-  (109.5 ps), against 100 ps. Inside each partition the divided sinks
+* Skew within a clock at SS (110.3 to 141.6 ps) and for clk_div4 at FF
+  (112.0 ps), against 100 ps. Inside each partition the divided sinks
   arrive 42 ps (clk_div2) and 68 ps (clk_div4) before its clk_core sinks,
-  and the top's ratio crossings, already within 0.2 to 15 ps of their own
+  and the top's ratio crossings, already within 0 to 9 ps of their own
   100 ps limit, hold the top's divided trees to its clk_core tree; the
   top's clk_div2 tree spreads 85.4 ps by itself. Two routed attempts
-  missed; the third needs a new partition run and finer leaf balancing at
-  the top, and was not run.
-* Flat shift hold at FF, -16.8 ps, at each partition's clk_core to
-  clk_ring synchronizer first stages: the top delivers each partition's
-  clk_ring pin 29 ps after its clk_core pin in shift mode, which the
-  partition's model hides from sign-off. Not repaired.
-* The partitions' input pins on the nets from the south edge (`scan_in`,
-  `ring_in_data`) see up to 669.5 ps of slew at SS. The partition's views
-  carry no slew limit, so sign-off judges neither level there.
+  missed; the third needs a new partition run, and with it a new top run
+  from synthesis, and finer leaf balancing at the top, and was not run.
+* Flat shift hold at FF is +1.3 ps at its worst, at the partitions'
+  clk_ring to clk_core synchronizers: bringing the ring pins to the core
+  pins moved this direction by as much as it moved the other.
 * The partition's ECO script still reports slack in its extraction
   session, where the timer has no parasitics; its decision to repair rests
   on those figures. The top's ECO stage (before the final ECO stage) has
