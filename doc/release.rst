@@ -51,8 +51,15 @@ skipped whose inputs are unchanged in content.
 Sign-off
 ~~~~~~~~
 
-The release runs (``signoff run --release``) of this release had not ended
-when these notes were written.
+``signoff run signoff/NAME.toml --release`` holds each level to the release
+bars, where nothing may be open.
+
+==================  ===================  ===============================================  ============================================
+Level               Run                  Verdict                                          Record
+==================  ===================  ===============================================  ============================================
+``rsi_top``         release run 02       SIGNOFF PASS, 31 passed                          ``runs/rsi_top_release_02.rst``
+``rsi_line_group``  release run 03       SIGNOFF PASS, 29 passed                          ``runs/rsi_line_group_release_03.rst``
+==================  ===================  ===============================================  ============================================
 
 ``make signoff RECORD=1`` at commit ``d0b8431`` ran ``signoff run`` in full
 on both levels:
@@ -115,7 +122,14 @@ Hand-off set
 (``MANIFEST``: each file with its SHA-256 and the command that made it):
 the GDS, LEF, netlist and routed database of both levels, the partition's
 Liberty models at SS, FF and TT, SPEF of both levels at SS, FF and TT, and
-the constraints of both modes written to stand alone. For this release it has not yet been run. The
+the constraints of both modes written to stand alone. For this release
+it ran at commit ``7c88a8c`` in the repository's own checkout, with no
+local changes, on the stage results of its build folder (every stage's
+inputs unchanged), and wrote 21 files; each SDC, read back alone, timed as
+its source (``rsi_top.func.sdc``: setup +49.37 ps, hold +21.06 ps at SS).
+``make pin-order-check`` passed on route 07. A fresh clone in another
+folder runs every stage again, because the stage keys hold the checkout's
+path. The
 integration notes (``doc/integration.rst``) give the pin order, the clock
 insertion that neighbours must match, the alignment and reset sequences,
 the supply feed points and what was not checked.

@@ -34,3 +34,5 @@ rsi_top_signoff_06,rsi_top,signed off,49.4,0,7.8 (func FF),0,0,8277,make signoff
 rsi_top_route_07,rsi_top,routed,+49.4 (ECO report SS),0,+10.1 (shift FF) / +10.1 (func FF),0,0,,route 05's ECO result; final ECO of d0b8431: as route 06 plus 59 delay buffers on 40 partition-driven mapper outputs; 112 repeaters and 79 hold buffers in two rounds
 rsi_line_group_signoff_08,rsi_line_group,signed off,73.1,0,3.1 (shift FF),0,0,7775,make signoff RECORD=1 at d0b8431: SIGNOFF PASS 28 checks; same GDS as sign-off 04
 rsi_top_signoff_07,rsi_top,signed off,49.4,0,10.1 (func FF and shift FF),0,0,8281,make signoff RECORD=1 at d0b8431: SIGNOFF PASS 30 checks on route 07; own checks 12 of 13 (flat timing passes; skew); exit criteria 37 of 41
+rsi_top_release_02,rsi_top,signed off,49.4,0,10.1 (func FF and shift FF),0,0,8281,signoff run --release on route 07: SIGNOFF PASS 31 checks
+rsi_line_group_release_03,rsi_line_group,signed off,73.1,0,3.1 (shift FF),0,0,7775,signoff run --release: SIGNOFF PASS 29 checks; same GDS as release runs 01 and 02

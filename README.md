@@ -37,8 +37,12 @@ closed.
   own checks: 12 passed, 1 failed (clock report: skew within a clock), and
   the exit-criteria record has 37 criteria met, 4 not met. Skew is a row of
   `signoff/pending`.
-* Release 1.0 (`doc/release.rst`, tag `v1.0`) handed over route 05, with
-  flat shift hold and skew open; route 07 closes the first.
+* Release 1.1 (`doc/release.rst`, tag `v1.1`) hands over route 07 and the
+  same partition: `signoff run --release` gave SIGNOFF PASS, 31 passed, on
+  the top (release run 02, `runs/rsi_top_release_02.rst`) and SIGNOFF
+  PASS, 29 passed, on the partition (release run 03,
+  `runs/rsi_line_group_release_03.rst`). Release 1.0 (tag `v1.0`) handed
+  over route 05, with flat shift hold and skew open.
 
 ## Targets and results
 
@@ -83,7 +87,7 @@ Closed:
 * `rsi_line_group`: SIGNOFF PASS in full runs and in release runs, with
   views that carry its wire delay; its timing models agree with flat timing
   of its boundary paths (`scripts/model_vs_flat.sh`).
-* `rsi_top`: SIGNOFF PASS in full runs and in a release run. Setup
+* `rsi_top`: SIGNOFF PASS in full runs and in release runs. Setup
   (+49.4 ps at SS) rests on the queue controller's restructured window
   read (proved equivalent to the frozen RTL) and on adders mapped without
   the platform's full-adder map; the clock trees keep their M6 and M7
@@ -118,11 +122,12 @@ Closed:
     `map1_valid` -1.1 ps flat, +8.2 ps through the model).
 * The exit-criteria record: 37 criteria met, 4 not met (skew within a clock). Insertion
   meets at both corners and every ratio crossing is within 100 ps.
-* The hand-off set: `make handoff` last ran at commit `5c036d8` (route
-  05), in this checkout with no local changes, on the stage results of its
-  build folder, and wrote 21 files with their manifest; each SDC, read back
-  alone, timed as its source. `make pin-order-check` passed on route 05
-  (207 top pins, 140 partition pins).
+* The hand-off set: `make handoff` ran at commit `7c88a8c` (route 07) in
+  this checkout with no local changes, on the stage results of its build
+  folder, and wrote 21 files with their manifest; each SDC, read back
+  alone, timed as its source (`rsi_top.func.sdc`: setup +49.37 ps, hold
+  +21.06 ps at SS). `make pin-order-check` passed on route 07 (207 top
+  pins, 140 partition pins).
 * CI (`make ci`, 10 steps) passed on a clean clone of `d0b8431` with an
   empty HOME, in 17.6 minutes; the commits after it change only run
   records and documents.
