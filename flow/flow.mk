@@ -18,8 +18,10 @@ rsi_results = $(2)/results/asap7/$(1)/base
 
 # Run one stage when the content of its inputs has changed:
 # $(call rsi_stage,BLOCK,WORK,STAGE,PREVIOUS,RESULT,INPUTS,TARGETS,SETTINGS)
+# The key names the build folder as BUILD, so that another checkout with the
+# same results in its build folder keeps them.
 rsi_stage = $(RSI_ROOT)/flow/lib/stage.sh $(2)/stamps $(3) $(4) $(call rsi_results,$(1),$(2))/$(5) \
-  '$(RSI_DONT_USE) $(8)' $(6) -- $(call rsi_orfs,$(1),$(2),$(7),$(8))
+  '$(RSI_DONT_USE) $(subst $(RSI_BUILD),BUILD,$(8))' $(6) -- $(call rsi_orfs,$(1),$(2),$(7),$(8))
 
 # Read a block's RTL list from its flow configuration
 rsi_rtl = $(addprefix $(RSI_ROOT)/rtl/,$(shell sed -n '/^RSI_RTL *=/,/[^\\]$$/p' \

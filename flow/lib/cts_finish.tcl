@@ -166,7 +166,17 @@ proc rsi_delay_tree {root clock exclude target} {
 # clk_div2 tree made the partitions' mapper outputs miss output hold at the
 # top's ports by 355 ps instead.
 if {$::env(DESIGN_NAME) eq "rsi_line_group"} {
-  rsi_delay_tree clkbuf_0_clk_ring clk_ring {} [rsi_mean_latency clk_core {clk_div2 clk_div4}]
+  set core_latency [rsi_mean_latency clk_core {clk_div2 clk_div4}]
+  rsi_delay_tree clkbuf_0_clk_ring clk_ring {} $core_latency
+
+  # Delay the divided trees to the core tree
+  # Their gates hang near the root of clk_core, and their small trees put
+  # the divided registers 45 and 73 ps ahead of the clk_core registers at
+  # SS. Those early sinks spread clk_div2 and clk_div4 over both levels
+  # past the 100 ps skew limit, since the top's divided sinks are balanced
+  # to clk_core. The buffers go behind each gate, at its tree's root.
+  rsi_delay_tree clkbuf_0_clk_div2 clk_div2 clk_div4 $core_latency
+  rsi_delay_tree clkbuf_0_clk_div4 clk_div4 clk_div2 $core_latency
 }
 
 report_worst_slack -max

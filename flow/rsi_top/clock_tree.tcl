@@ -636,6 +636,60 @@ proc rsi_leaves {root_net_name} {
   return $leaves
 }
 
+# Move registers that the tree builder hung on a net of inner tree buffers
+# down to the nearest leaf buffer on that net
+# Such a register is clocked one buffer stage ahead of its neighbours (the
+# earliest clk_div2 registers of route 07, 18 ps before the next). Dummy
+# loads stay where they are.
+proc rsi_lower_inner_sinks {root_nets} {
+  set moved 0
+  foreach root $root_nets {
+    set pending [list [[ord::get_db_block] findNet $root]]
+    while {[llength $pending] > 0} {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      set buffers {}
+      set registers {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        if {[string match BUF* [$master getName]]} {
+          set out [$inst findITerm Y]
+          if {[$out getNet] ne "NULL"} {
+            lappend buffers $inst
+            lappend pending [$out getNet]
+          }
+        } elseif {[$master isSequential]} {
+          lappend registers $iterm
+        }
+      }
+      if {[llength $buffers] == 0} continue
+      foreach iterm $registers {
+        lassign [$iterm getAvgXY] found x y
+        set best ""
+        foreach buffer $buffers {
+          lassign [[$buffer findITerm Y] getAvgXY] found bx by
+          set distance [expr {abs($bx - $x) + abs($by - $y)}]
+          if {$best eq "" || $distance < $best_distance} {
+            set best $buffer
+            set best_distance $distance
+          }
+        }
+        set target [[$best findITerm Y] getNet]
+        $iterm disconnect
+        $iterm connect $target
+        utl::info FLW 970 [format "%s/%s moved from %s to %s, %.1f um from its driver" \
+          [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName] [$target getName] \
+          [ord::dbu_to_microns $best_distance]]
+        incr moved
+      }
+    }
+  }
+  utl::info FLW 971 "Moved $moved registers from inner tree nets to leaf nets."
+}
+
 # Bring the early leaves of each local tree up to within a window of its
 # latest leaf, by delay buffers ahead of their leaf buffers
 # The tree builder left the top's large clk_div2 tree with about 130 ps

@@ -4,6 +4,7 @@
 # so that the port budgets count from the balanced tree, and repairs timing.
 set ::clock_tree_built 1
 read_sdc $::env(RSI_FLOW_SDC)
+rsi_lower_inner_sinks [rsi_local_nets]
 rsi_balance_leaves [rsi_local_nets] 40.0
 rsi_balance_trees
 
