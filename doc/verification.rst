@@ -597,9 +597,22 @@ the top's registers, 748.8 ps, is the 0.749 ns that sign-off reports.
 ``scripts/clock_report.sh`` measures clk_core, clk_div2 and clk_div4 from the
 top's ``clk_core`` pin to every register clock pin at both levels. It fails
 when insertion is above 600 ps (clk_core) or 700 ps (divided clocks), when
-the skew within a clock (latest late arrival less earliest early arrival) is
-above 100 ps, or when the launch-to-capture skew of a path between two of
-these clocks is above 100 ps. The 450 to 500 ps window of the plan is
+the skew within a clock is above 100 ps, or when the launch-to-capture skew
+of a path between two of these clocks is above 100 ps.
+
+The skew within a clock is taken pair by pair, as a timing path sees it:
+the late arrival at one sink less the early arrival at the other, less the
+common-path credit at the last pin that both clock paths pass (its late
+less its early arrival). The shared trunk is one set of cells and wires, so
+its derate and its early-to-late slew difference cannot act on the two ends
+of a pair in opposite directions. The clock budget in the specification
+counts the skew the same way. The script walks the tree along each sink's
+late clock path, through the division gates to the ``clk_core`` pin, and
+prints the worst pair of each level and of the whole clock, with the shared
+pin and its credit. The spread from the earliest early to the latest late
+arrival of all sinks, which has no credit, is printed beside it.
+``CLOCK_SKEW_PS=80`` was seen to fail the skew checks of clk_core (92.0 ps)
+on route 07. The 450 to 500 ps window of the plan is
 reported without failing. Both scripts write to ``build/flat/`` (``--out``
 to change it), run every session at once unless ``--jobs`` limits them, and
 end with a line ``N passed, M failed``. ``--no-spef`` and ``--ideal-clocks``

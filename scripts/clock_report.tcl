@@ -138,8 +138,140 @@ foreach clock $clocks {
   flat_result [expr {![llength $missing] && ![llength $lost]}] "$session $clock sinks" $detail
 }
 
+# Skew within a clock, pair by pair, less the common-path credit
+# Two sinks share their tree up to the last pin that both clock paths pass.
+# The derate and the early-to-late slew difference on that shared part act
+# on both sinks alike, so a pair's skew is the late arrival at one sink less
+# the early arrival at the other, plus the early arrival less the late
+# arrival at the shared pin, as OpenSTA takes the credit on a timing path.
+# The tree is walked along each sink's late clock path.
+# Pins of a clock path from the clock pin on, through division gates
+# A divided clock's path starts at its gate's output, so the gate's clock
+# input path is put ahead of it.
+proc clock_chain {path edge} {
+  set chain [lreverse [lmap step [$path pins] {get_full_name $step}]]
+  set first [sta::find_pin [lindex $chain 0]]
+  if {[$first is_top_level_port]} {
+    return $chain
+  }
+  set gate [$first instance]
+  if {![string match ICG* [get_name [$gate cell]]]} {
+    error "the clock path to [lindex $chain end] starts at [lindex $chain 0], which is neither a port nor a clock gate's output"
+  }
+  set input [sta::find_pin [get_full_name $gate]/CLK]
+  set feed [sta::vertex_worst_arrival_path_rf [lindex [$input vertices] 0] $edge max]
+  if {$input eq "NULL" || $feed eq "NULL"} {
+    error "no clock path to the gate [get_full_name $gate]"
+  }
+  return [concat [clock_chain $feed $edge] $chain]
+}
+
+# Clock path of every sink of a clock, and the arrivals along it
+proc trace_sinks {clock} {
+  foreach instance [dict get $::sinks_of $clock] {
+    lassign $::sink($instance) pin_name - - early late - origin
+    set pin [sta::find_pin $pin_name]
+    set edge [active_edge $pin]
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] $edge max]
+    if {$path eq "NULL"} {
+      error "no clock path to $pin_name"
+    }
+    set chain [clock_chain $path $edge]
+    if {[lindex $chain end] ne $pin_name} {
+      error "the clock path to $pin_name ends at [lindex $chain end]"
+    }
+    foreach step [lrange $chain 0 end-1] {
+      if {[info exists ::node_late($step)]} {
+        continue
+      }
+      set object [sta::find_pin $step]
+      set ::node_late($step) [expr {[get_property $object arrival_max_$edge] - $origin}]
+      set ::node_early($step) [expr {[get_property $object arrival_min_$edge] - $origin}]
+      if {abs($::node_early($step)) > 1e6 || abs($::node_late($step)) > 1e6} {
+        error "no clock arrival at $step on the path to $pin_name"
+      }
+    }
+    set ::chain($instance) $chain
+  }
+}
+
+# Worst pair among the sinks of instances: {skew spread credit pin late_sink early_sink}
+proc credited_skew {instances} {
+  array unset ::children
+  array unset ::below
+  set root ""
+  foreach instance $instances {
+    lassign $::sink($instance) pin_name - - early late
+    set chain $::chain($instance)
+    if {$root eq ""} {
+      set root [lindex $chain 0]
+    } elseif {[lindex $chain 0] ne $root} {
+      error "the sinks have two clock roots, $root and [lindex $chain 0]"
+    }
+    set parent ""
+    foreach step [lrange $chain 0 end-1] {
+      if {$parent ne ""} {
+        dict set ::children($parent) $step 1
+      }
+      set parent $step
+    }
+    dict set ::children($parent) $pin_name 1
+    set ::below($pin_name) [list $early $late $pin_name $pin_name]
+  }
+
+  # Latest late and earliest early sink below every pin, deepest pins first
+  set order [list $root]
+  for {set i 0} {$i < [llength $order]} {incr i} {
+    set node [lindex $order $i]
+    if {[info exists ::children($node)]} {
+      lappend order {*}[dict keys $::children($node)]
+    }
+  }
+  set worst ""
+  foreach node [lreverse $order] {
+    if {![info exists ::children($node)]} {
+      continue
+    }
+    set branches [lmap child [dict keys $::children($node)] {list $child {*}$::below($child)}]
+    set by_early [lsort -real -index 1 $branches]
+    set by_late [lsort -real -decreasing -index 2 $branches]
+    set ::below($node) [list [lindex $by_early 0 1] [lindex $by_late 0 2] \
+      [lindex $by_early 0 3] [lindex $by_late 0 4]]
+    if {[llength $branches] < 2} {
+      continue
+    }
+
+    # Latest late against earliest early in another branch
+    lassign [lindex $by_late 0] late_child - late - late_sink
+    lassign [lindex $by_early 0] early_child early - early_sink
+    if {$late_child eq $early_child} {
+      set option_a [expr {$late - [lindex $by_early 1 1]}]
+      set option_b [expr {[lindex $by_late 1 2] - $early}]
+      if {$option_a >= $option_b} {
+        set early [lindex $by_early 1 1]
+        set early_sink [lindex $by_early 1 3]
+      } else {
+        set late [lindex $by_late 1 2]
+        set late_sink [lindex $by_late 1 4]
+      }
+    }
+    set credit [expr {$::node_late($node) - $::node_early($node)}]
+    set skew [expr {$late - $early - $credit}]
+    if {$worst eq "" || $skew > [lindex $worst 0]} {
+      set worst [list $skew [expr {$late - $early}] $credit $node $late_sink $early_sink]
+    }
+  }
+  if {$worst eq ""} {
+    error "no two sinks share a clock tree"
+  }
+  return $worst
+}
+
 # Check insertion and skew within each clock
 if {$mode eq "func"} {
+  show ""
+  show "Skew within each clock, worst pair of sinks, less the common-path credit (ps)"
+  show [format "%-9s %-9s %8s %8s %8s  %s" Clock Level Skew Spread Credit "Shared pin, late sink, early sink"]
   foreach clock $clocks {
     if {![info exists extent($clock,all)]} {
       continue
@@ -147,9 +279,22 @@ if {$mode eq "func"} {
     lassign $extent($clock,all) low high
     flat_result [expr {$high <= $insertion_limit($clock)}] "$session $clock insertion" \
       [format "latest %.1f ps, limit %.0f ps" $high $insertion_limit($clock)]
-    flat_result [expr {$high - $low <= $skew_limit}] "$session $clock skew" \
-      [format "%.1f ps from %.1f to %.1f ps, limit %.0f ps" [expr {$high - $low}] $low $high $skew_limit]
+    trace_sinks $clock
+    foreach level [list top {*}$partitions all] {
+      set members [lmap instance [dict get $sinks_of $clock] {
+        expr {$level eq "all" || [lindex $sink($instance) 2] eq $level ? $instance : [continue]}
+      }]
+      if {[llength $members] < 2} {
+        continue
+      }
+      lassign [credited_skew $members] skew spread credit node late_sink early_sink
+      show [format "%-9s %-9s %8.1f %8.1f %8.1f  %s, %s, %s" $clock $level $skew $spread $credit $node $late_sink $early_sink]
+    }
+    flat_result [expr {$skew <= $skew_limit}] "$session $clock skew" \
+      [format "%.1f ps with %.1f ps of common-path credit at %s, limit %.0f ps; all sinks from %.1f to %.1f ps (%.1f ps)" \
+        $skew $credit $node $skew_limit $low $high [expr {$high - $low}]]
   }
+  puts "[elapsed] measured the skew within each clock"
 }
 
 # Report the skew on real paths as OpenSTA sees it

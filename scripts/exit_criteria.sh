@@ -121,7 +121,7 @@ def clock_session(corner):
         raise Unread(f"{folder}/results.txt does not end with DONE")
     session = {"results": {}, "result_lines": [], "insertion": {}, "insertion_lines": [],
                "nominal_lines": [], "path_skew": {}, "path_skew_lines": [], "crossing": [],
-               "crossing_lines": [], "notes": []}
+               "crossing_lines": [], "pair": {}, "pair_lines": [], "notes": []}
     for line in results[:-1]:
         found = re.fullmatch(rf"(PASS|FAIL) func {corner} (\S+) (.+?): (.*)", line)
         if not found:
@@ -158,6 +158,17 @@ def clock_session(corner):
             continue
         if re.fullmatch(r"(\S+)\s+(\S+)\s+0", line) and table in ("insertion", "nominal"):
             session[f"{table}_lines"].append(line)
+            continue
+        if line == "Skew within each clock, worst pair of sinks, less the common-path credit (ps)":
+            table = "pair"
+            continue
+        if re.fullmatch(r"Clock\s+Level\s+Skew\s+Spread\s+Credit\s+Shared pin, late sink, early sink", line):
+            session["pair_lines"].append(line)
+            continue
+        found = re.fullmatch(rf"(clk_\w+)\s+(\S+)\s+({number})\s+({number})\s+({number})\s+(\S+), (\S+), (\S+)", line)
+        if found and table == "pair":
+            session["pair"][(found.group(1), found.group(2))] = float(found.group(3))
+            session["pair_lines"].append(line)
             continue
         if line == "Skew on real paths, report_clock_skew (ps)":
             table = "path_skew"
@@ -204,6 +215,8 @@ def clock_session(corner):
         for level in levels:
             if (clock, level) not in session["insertion"]:
                 raise Unread(f"{folder}/summary.txt: no arrival of {clock} at {level}")
+        if (clock, "all") not in session["pair"]:
+            raise Unread(f"{folder}/summary.txt: no worst pair of {clock} over all levels")
         for check in ("sinks", "insertion", "skew"):
             if (clock, check) not in session["results"]:
                 raise Unread(f"{folder}/results.txt: no {clock} {check} line")
@@ -384,9 +397,12 @@ out += [
     "level was checked to be the current ``6_final.odb`` byte for byte.",
     "",
     "Insertion is judged on the latest late arrival. The mean is that of the",
-    "early and late arrivals of every sink, and the spread, which is also the",
-    "skew within a clock, is the latest late arrival less the earliest early",
-    "arrival, over the top and all four partitions.",
+    "early and late arrivals of every sink, and the spread is the latest late",
+    "arrival less the earliest early arrival, over the top and all four",
+    "partitions. The skew within a clock is judged pair by pair: the late",
+    "arrival at one sink less the early arrival at the other, less the",
+    "common-path credit at the last pin that both clock paths pass, for the",
+    "worst pair over both levels.",
     "",
     f"{met} criteria met, {unmet} not met.",
     "",
@@ -408,6 +424,7 @@ for corner in corners:
     out += literal(f"Arrival at the register clock pins, func {corner}, with derate (ps)", session["insertion_lines"])
     if session["nominal_lines"]:
         out += literal(f"The same at {corner} without derate, beside the 450 to 500 ps window of the clock tree plan (ps)", session["nominal_lines"])
+    out += literal("Worst pair of sinks within each clock, by level and over both levels, with the common-path credit (ps)", session["pair_lines"])
     out += literal("Verdicts of the clock report", [line for line in session["result_lines"] if re.search(r" clk_\w+ (sinks|insertion|skew):", line)])
     out += literal("Skew on real paths as ``report_clock_skew`` gives it, for information (ps)", session["path_skew_lines"])
 for corner in corners:

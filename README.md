@@ -34,9 +34,14 @@ closed.
   (`runs/rsi_top_route_07.rst`): route 04's routing, the ECO stage of
   commit `09e2cfc` and the final ECO stage of commit `d0b8431`.
 * The same `make signoff` ended "not signed off" because of the project's
-  own checks: 12 passed, 1 failed (clock report: skew within a clock), and
-  the exit-criteria record has 37 criteria met, 4 not met. Skew is a row of
-  `signoff/pending`.
+  own checks: 12 passed, 1 failed (clock report: skew within a clock).
+  Skew is a row of `signoff/pending`.
+* Since release 1.1 the clock report judges skew within a clock pair by
+  pair with the common-path credit, as the specification's clock budget
+  counts it. Run again on route 07 (`scripts/exit_criteria.sh`, same
+  databases and sign-off extractions), the exit-criteria record has 38
+  criteria met, 3 not met: clk_core now meets at SS, clk_div2 and clk_div4
+  miss at SS and clk_div4 at FF.
 * Release 1.1 (`doc/release.rst`, tag `v1.1`) hands over route 07 and the
   same partition: `signoff run --release` gave SIGNOFF PASS, 31 passed, on
   the top (release run 02, `runs/rsi_top_release_02.rst`) and SIGNOFF
@@ -65,7 +70,7 @@ netlists and SPEF of both levels; all at commit `d0b8431`.
 | Output hold, rsi_top | slack at least 0 | met in both modes at every corner | met |
 | Flat timing across the hierarchy | slack at least 0 | met in func and shift at SS and FF without the mapper multicycles; worst hold +1.3 ps (shift FF, clk_ring to clk_core synchronizers inside the partitions) and +9.1 ps (func FF) (`scripts/flat_timing.sh`) | met |
 | Insertion delay | 600 ps to clk_core sinks, 700 ps to divided sinks | latest arrival with derate at SS: clk_core 487.4 ps, clk_div2 489.1 ps, clk_div4 467.4 ps; at FF 315.9, 305.3 and 308.6 ps | met |
-| Skew within a clock | 100 ps | with the 5% derate, latest late less earliest early arrival: SS 110.3 / 141.6 / 140.3 ps, FF 86.6 / 96.1 / 112.0 ps (clk_core / clk_div2 / clk_div4) | open at SS, and for clk_div4 at FF |
+| Skew within a clock | 100 ps | worst pair of sinks over both levels with the 5% derate, less the common-path credit: SS 92.0 / 125.2 / 123.9 ps, FF 76.9 / 86.4 / 102.2 ps (clk_core / clk_div2 / clk_div4; exit-criteria record of route 07 rerun with the credit); without the credit SS 110.3 / 141.6 / 140.3 ps | open for clk_div2 and clk_div4 at SS, clk_div4 at FF |
 | Skew across ratios, launch to capture | 100 ps | every crossing within 100 ps at SS and FF (0 paths over) | met |
 | Clock slew | 60 ps at TT | 29.8 ps at most (`clocks` check) | met |
 | Signal slew | 320 ps | top: met at every corner (`electrical` check); across the boundary, flat at SS: no standard-cell pin of either level over 320 ps (`scripts/flat_timing.sh`; route 05 had 65 inside the partitions, up to 688.7 ps) | met |
@@ -120,7 +125,8 @@ Closed:
     40 mapper outputs), since the model has only the late clock to output
     and is optimistic for hold by 9.2 to 12.8 ps at FF (route 06:
     `map1_valid` -1.1 ps flat, +8.2 ps through the model).
-* The exit-criteria record: 37 criteria met, 4 not met (skew within a clock). Insertion
+* The exit-criteria record (route 07, rerun with the credited skew): 38
+  criteria met, 3 not met (skew within clk_div2 and clk_div4). Insertion
   meets at both corners and every ratio crossing is within 100 ps.
 * The hand-off set: `make handoff` ran at commit `7c88a8c` (route 07) in
   this checkout with no local changes, on the stage results of its build
@@ -134,14 +140,15 @@ Closed:
 
 Open (each with its figure in `signoff/pending`):
 
-* Skew within a clock at SS (110.3 to 141.6 ps) and for clk_div4 at FF
-  (112.0 ps), against 100 ps. Inside each partition the divided sinks
-  arrive 42 ps (clk_div2) and 68 ps (clk_div4) before its clk_core sinks,
-  and the top's ratio crossings, already within 0 to 9 ps of their own
-  100 ps limit, hold the top's divided trees to its clk_core tree; the
-  top's clk_div2 tree spreads 85.4 ps by itself. Two routed attempts
-  missed; the third needs a new partition run, and with it a new top run
-  from synthesis, and finer leaf balancing at the top, and was not run.
+* Skew within clk_div2 and clk_div4: 125.2 and 123.9 ps at SS and 102.2 ps
+  for clk_div4 at FF, against 100 ps. Every worst pair is a top sink
+  against a partition's divided sink. Inside each partition the divided
+  sinks arrive 42 ps (clk_div2) and 68 ps (clk_div4) before its clk_core
+  sinks at SS (means without derate), while the top's divided sinks are balanced to clk_core.
+  Within the top alone the two clocks have 89.7 and 8.8 ps, within a
+  partition 13.3 and 5.1 ps. Two routed attempts missed; the third (the
+  partition's divided trees delayed to its clk_core tree, with a new top
+  run) is not finished.
 * Flat shift hold at FF is +1.3 ps at its worst, at the partitions'
   clk_ring to clk_core synchronizers: bringing the ring pins to the core
   pins moved this direction by as much as it moved the other.
