@@ -6,8 +6,11 @@ work=$2
 root=$(cd "$(dirname "$0")/../.." && pwd)
 results=$work/results/asap7/$block/base
 
-# Keep the routed database as it came from the router
-cp "$results/5_route.odb" "$results/5_3_routed.odb"
+# Start from the database as it came from the router
+# The repair writes 5_route.odb, which the final stage reads, so a second
+# run of this stage would start from the first run's result. The router's
+# own result is 5_3_fillcell.odb.
+cp "$results/5_3_fillcell.odb" "$results/5_3_routed.odb"
 
 run_step() {
   make --no-print-directory -f "$FLOW_HOME/Makefile" \

@@ -25,18 +25,31 @@ if {[llength $ring_inputs] > 0} {
   set_input_delay {*}[at_mean_arrival clk_core] -min 0 -add_delay $ring_inputs
 }
 
+# Slew margin in percent under the 320 ps sign-off limit, for the new wires
+set ::rsi_slew_margin 15
+
 # Extract in a session of its own, because extraction drops the router's
 # patches from the database in memory
 set spef $::env(RESULTS_DIR)/5_3_routed.spef
 if {$::env(RSI_ECO_STEP) eq "extract"} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
+
+  # Time the written parasitics
+  # extract_parasitics leaves the timer without them, so the slack that this
+  # session reported before was that of wires with their pin loads only.
   foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
     puts [format "ECO %s: setup %.1f ps, hold %.1f ps" $corner \
       [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
   }
   set hold_margin $::env(RSI_ECO_HOLD_MARGIN)
-  set needed [expr {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < $hold_margin}]
+
+  # Count pins within the slew margin of the 320 ps limit at any corner
+  set_max_transition [expr {320.0 * (1.0 - $::rsi_slew_margin / 100.0)}] [current_design]
+  set slew_pins [sta::max_slew_violation_count]
+  puts [format "ECO slew: %d pins over %.0f ps" $slew_pins [expr {320.0 * (1.0 - $::rsi_slew_margin / 100.0)}]]
+  set needed [expr {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < $hold_margin || $slew_pins > 0}]
 
   # A block whose flow leaves hold unrepaired (a negative HOLD_SLACK_MARGIN)
   # gets its report here but no ECO
@@ -66,6 +79,7 @@ foreach inst [$block getInsts] {
 # Repair with the fillers out of the way
 remove_fillers
 global_route -start_incremental
+repair_design -slew_margin $::rsi_slew_margin -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 repair_timing -setup -verbose
 
