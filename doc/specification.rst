@@ -593,8 +593,15 @@ are balanced to the core clocks, because both carry scan_clk in shift mode.
 The local trees are balanced at their leaves, and then every branch is
 delayed at its root by BUFx4 delay buffers until its sinks' mean arrival
 lies within one buffer of the latest branch's. A partition's sinks count its
-clock pin plus its own mean latency from its views (212.2 ps at SS, 130.5
-ps at FF, with derate).
+clock pin plus its own mean latency from its views (213.7 ps at SS, 131.4
+ps at FF, with derate, sign-off 09).
+
+Inside the partition the two division gates hang near the root of
+clk_core, and their small trees would clock the divided registers well
+ahead of its clk_core registers (42 ps for clk_div2 and 68 ps for clk_div4
+at SS in sign-off 08). The partition's tree stage therefore delays each
+divided tree at its root buffer, behind the gate, until its mean arrival
+is within 15 ps of the clk_core registers', as it does for clk_ring.
 
 The budget below gives the arrival from the ``clk_core`` pin at each point
 of the tree without derate, as the tree stage built it (placement

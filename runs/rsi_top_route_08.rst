@@ -1,0 +1,90 @@
+rsi_top route 08
+================
+
+Route 08 is the top run again from synthesis over the partition of
+sign-off 09 (``runs/rsi_line_group_tree_01.rst``), whose divided trees are
+delayed to its clk_core tree. The partition's views changed, so every stage
+of the top ran again. The flow is that of commit ``acb6b99`` with 8
+threads (``make rsi_top-gds``).
+
+What changed at the top
+-----------------------
+
+* Nothing in the top's own stages but one step of the tree stage:
+  registers that the tree builder hangs on a net of inner tree buffers are
+  moved down to the nearest leaf net (``rsi_lower_inner_sinks`` in
+  ``flow/rsi_top/clock_tree.tcl``). In route 07 two clk_div2 registers sat
+  one buffer stage early that way, and one of them
+  (``u_transmit.g_bus[2].beat_buffer[133]``) set the top's own clk_div2
+  skew. In route 08 the tree builder left none::
+
+      [INFO FLW-0971] Moved 0 registers from inner tree nets to leaf nets.
+
+* The stage keys name the build folder as ``BUILD`` instead of the
+  checkout's path, so another checkout with the same results in its build
+  folder keeps them.
+
+Stages
+------
+
+======================  ==========
+Stage                   Time (s)
+======================  ==========
+Synthesis               126
+Floorplan               66
+Global placement        327
+Placement               169
+Clock tree              497
+Hold after the tree     171
+Global route            403
+Detailed route          2,844
+ECO                     ECO_TIME
+Final ECO               FINAL_TIME
+======================  ==========
+
+The detailed route shared the machine with the CI run and two clock
+report sessions.
+
+Clock report as routed
+----------------------
+
+The ECO stage's first extraction (``5_3_routed.spef``, OpenRCX with the
+flow's rules) was copied as it was written, with the router's database
+(``5_3_fillcell.odb``, written out as a netlist), and
+``scripts/clock_report.sh`` timed it over the partition of sign-off 09
+(its sign-off netlist and SPEF). The ECO stages change the clock trees only
+at the partitions' ring branches, so these are route 08's clock figures
+before sign-off:
+
+==========  ========================  ========================
+Clock       SS, worst pair (ps)       FF, worst pair (ps)
+==========  ========================  ========================
+clk_core    93.5                      72.3
+clk_div2    97.9                      71.1
+clk_div4    49.8                      60.0
+==========  ========================  ========================
+
+Skew within every clock is within 100 ps at both corners. The clk_div2
+figure at SS is ``u_bank3.u_sram/clk`` against a partition's
+``u_stage.beat_data[37]``, with 16.4 ps of credit at the spine buffer. One
+ratio check failed::
+
+    FAIL func SS clk_core->clk_div2 hold skew: 2426 paths, 45.3 to 105.9 ps, 5 over 100 ps, worst at u_queue.win_live[15][11]$_SDFFCE_PN0P_/D
+    clock_report: 41 passed, 1 failed
+
+Route 07 had 98.0 ps at most for the same check. The captures are queue
+controller registers on clk_div2 branch 2, which carries three delay
+buffers and clocks ``win_live[15][11]`` at 500.3 ps (late, derated), and
+the launches are top clk_core registers about 106 ps earlier after the
+credit. The top's branches are balanced to one delay buffer (27 ps), and
+route 08's branch means fell a few picoseconds differently from route 07's.
+
+ECO stages
+----------
+
+ECO_LINES
+
+Not run
+-------
+
+SIGNOFF_STATE

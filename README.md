@@ -20,30 +20,33 @@ is `runs/rsi_line_group_final.png`.
 
 ## State
 
-Both levels are signed off by `signoff`, and flat timing across the two
-levels now passes in both modes at SS and FF. One of the project's own
-checks still misses (skew within a clock), so the design as a whole is not
-closed.
+The last pair of databases signed off together is that of release 1.1
+(tag `v1.1`): route 07 of the top over the partition of sign-off 08, both
+SIGNOFF PASS, with skew within a clock open. Since then the flow delays
+the partition's divided clock trees to its clk_core tree, the third
+attempt at that skew. The partition has been run and signed off again on
+that flow; the top is being run again over it (route 08) and has not
+reached sign-off, so the checkout's flow has no signed-off top yet.
 
-* `rsi_line_group`: SIGNOFF PASS, 28 passed, in the full run of `make
-  signoff RECORD=1` at commit `d0b8431` (sign-off 08,
-  `runs/rsi_line_group_signoff_08.rst`), on the partition routed by the
-  flow of commit `75aa158`, unchanged since.
-* `rsi_top`: SIGNOFF PASS, 30 passed, in the same `make signoff RECORD=1` (sign-off
-  07, `runs/rsi_top_signoff_07.rst`), on route 07
-  (`runs/rsi_top_route_07.rst`): route 04's routing, the ECO stage of
-  commit `09e2cfc` and the final ECO stage of commit `d0b8431`.
-* The same `make signoff` ended "not signed off" because of the project's
-  own checks: 12 passed, 1 failed (clock report: skew within a clock).
-  Skew is a row of `signoff/pending`.
+* `rsi_line_group` at the current flow: SIGNOFF PASS, 29 passed
+  (`scripts/signoff.sh rsi_line_group` at commit `acb6b99`, sign-off 09,
+  `runs/rsi_line_group_tree_01.rst`).
+* `rsi_top` at the current flow: route 08 (`runs/rsi_top_route_08.rst`),
+  ROUTE08_STATE
+* `rsi_top` last signed off: SIGNOFF PASS, 30 passed, in the full run of
+  `make signoff RECORD=1` at commit `d0b8431` (sign-off 07,
+  `runs/rsi_top_signoff_07.rst`), on route 07 over the partition of
+  sign-off 08 (SIGNOFF PASS, 28 passed, `runs/rsi_line_group_signoff_08.rst`).
+  That run ended "not signed off" because of the project's own checks: 12
+  passed, 1 failed (clock report: skew within a clock).
 * Since release 1.1 the clock report judges skew within a clock pair by
   pair with the common-path credit, as the specification's clock budget
   counts it. Run again on route 07 (`scripts/exit_criteria.sh`, same
   databases and sign-off extractions), the exit-criteria record has 38
   criteria met, 3 not met: clk_core now meets at SS, clk_div2 and clk_div4
   miss at SS and clk_div4 at FF.
-* Release 1.1 (`doc/release.rst`, tag `v1.1`) hands over route 07 and the
-  same partition: `signoff run --release` gave SIGNOFF PASS, 31 passed, on
+* Release 1.1 (`doc/release.rst`) hands over route 07 and the partition of
+  sign-off 08: `signoff run --release` gave SIGNOFF PASS, 31 passed, on
   the top (release run 02, `runs/rsi_top_release_02.rst`) and SIGNOFF
   PASS, 29 passed, on the partition (release run 03,
   `runs/rsi_line_group_release_03.rst`). Release 1.0 (tag `v1.0`) handed
@@ -53,10 +56,13 @@ closed.
 
 Timing is at SS (0.63 V, 100 C) and FF with 5% OCV and extracted
 parasitics. The SRAM views are typical-only, so every figure that rests on
-them is an estimate. Partition figures: sign-off 08. Top figures: sign-off
-07 on route 07, and the exit-criteria record (`runs/exit_criteria.rst`)
-and the own checks of the same `make signoff`, which read the routed
-netlists and SPEF of both levels; all at commit `d0b8431`.
+them is an estimate. The table is that of the release 1.1 pair. Partition
+figures: sign-off 08. Top figures: sign-off 07 on route 07, and the
+exit-criteria record (`runs/exit_criteria.rst`) and the own checks of the
+same `make signoff`, which read the routed netlists and SPEF of both
+levels; all at commit `d0b8431`, except the skew row, which is the record
+run again with the credited skew. The changes since are in the table after
+it.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
@@ -84,6 +90,17 @@ netlists and SPEF of both levels; all at commit `d0b8431`.
 | Mutants | 85% of 30, 70% of 20 in control logic | partition 93% and 90%; top 97% and 90% (29 of 30; `div4_seen` proved to change no output) | met |
 | Coverage | 90% of lines and branches | partition 100% and 97.0%, top 100% and 98.9% | met, in CI |
 | STAGE_DEPTH | 16 planned, 8 to 32 | 16 | set, see below |
+
+Changes since the release 1.1 pair, on the current flow:
+
+| Figure | Release 1.1 pair | Current flow | Run |
+|---|---|---|---|
+| Partition setup, func SS | +73.1 ps | +75.6 ps | sign-off 09 |
+| Partition hold, func SS / FF, shift SS / FF | +34.3 / +9.1 / +28.4 / +3.1 ps | +33.4 / +9.2 / +14.7 / +1.4 ps | sign-off 09 |
+| Partition mean latency of the divided sinks, without derate, against its clk_core sinks | 42 ps (clk_div2) and 68 ps (clk_div4) early | within 15 ps (tree stage) | sign-off 09's database |
+| Skew within a clock, SS, credited (clk_core / clk_div2 / clk_div4) | 92.0 / 125.2 / 123.9 ps | 93.5 / 97.9 / 49.8 ps | route 08 as routed, before its ECO stages (flow extraction of the top, sign-off 09's of the partition) |
+| Skew within a clock, FF, credited | 76.9 / 86.4 / 102.2 ps | 72.3 / 71.1 / 60.0 ps | the same |
+| Skew across ratios | every crossing within 100 ps | clk_core to clk_div2 hold at SS: 5 of 2,426 paths over, up to 105.9 ps; the rest within | the same |
 
 ## Status
 
@@ -134,35 +151,45 @@ Closed:
   alone, timed as its source (`rsi_top.func.sdc`: setup +49.37 ps, hold
   +21.06 ps at SS). `make pin-order-check` passed on route 07 (207 top
   pins, 140 partition pins).
-* CI (`make ci`, 10 steps) passed on a clean clone of `d0b8431` with an
-  empty HOME, in 17.6 minutes; the commits after it change only run
-  records and documents.
+* CI (`make ci`, 10 steps) passed on a clean clone of `bdb9833` (the
+  current flow) with an empty HOME, in 22.7 minutes while the top's flow
+  ran beside it; the commits after it change only run records and
+  documents.
+* The partition's ECO stage now times its extraction on the parasitics it
+  wrote (it read setup +160.1 ps and hold -45.4 ps at SS without them,
+  +75.4 and +3.1 ps with them), repairs slew within 15% of the limit, and
+  starts from the router's database, so that a second run of the stage
+  gives the first run's result. The stage keys name the build folder, not
+  the checkout's path.
 
 Open (each with its figure in `signoff/pending`):
 
-* Skew within clk_div2 and clk_div4: 125.2 and 123.9 ps at SS and 102.2 ps
-  for clk_div4 at FF, against 100 ps. Every worst pair is a top sink
-  against a partition's divided sink. Inside each partition the divided
-  sinks arrive 42 ps (clk_div2) and 68 ps (clk_div4) before its clk_core
-  sinks at SS (means without derate), while the top's divided sinks are balanced to clk_core.
-  Within the top alone the two clocks have 89.7 and 8.8 ps, within a
-  partition 13.3 and 5.1 ps. Two routed attempts missed; the third (the
-  partition's divided trees delayed to its clk_core tree, with a new top
-  run) is not finished.
-* Flat shift hold at FF is +1.3 ps at its worst, at the partitions'
-  clk_ring to clk_core synchronizers: bringing the ring pins to the core
-  pins moved this direction by as much as it moved the other.
-* The partition's ECO script still reports slack in its extraction
-  session, where the timer has no parasitics; its decision to repair rests
-  on those figures. The top's ECO stage (before the final ECO stage) has
-  the same two timing faults in its shift steps; the final stage repairs
-  what they miss.
+* Skew within a clock, on the release 1.1 pair: clk_div2 and clk_div4
+  miss with 125.2 and 123.9 ps at SS and clk_div4 with 102.2 ps at FF,
+  against 100 ps. Every worst pair is a top sink against a partition's
+  divided sink, because the partition's divided sinks arrived 42 ps
+  (clk_div2) and 68 ps (clk_div4) before its clk_core sinks. The third
+  attempt delays the partition's divided trees to its clk_core tree. Timed
+  over route 07's top, the new partition brings every clock within
+  100 ps (SS 91.9 / 89.7 / 56.0 ps). Route 08, the top run again over it,
+  meets within-clock skew as routed but has five clk_core to clk_div2 hold
+  crossings at SS over 100 ps (up to 105.9 ps, ending at the queue
+  controller's `win_live` registers), where route 07 had 98.0 ps at most.
+  Route 08 has not reached sign-off.
+* Flat shift hold at FF is +1.3 ps at its worst on route 07, at the
+  partitions' clk_ring to clk_core synchronizers: bringing the ring pins to
+  the core pins moved this direction by as much as it moved the other.
+* The partition's shift hold at FF is +1.4 ps (sign-off 09, `qb_data[1]`
+  into a clk_div2 register that the delayed tree clocks later). Its ECO
+  repairs hold to 5 ps in a session that times the ports as functional
+  mode does.
+* The top's ECO stage (before the final ECO stage) still has two timing
+  faults in its shift steps; the final stage repairs what they miss. The
+  partition's ECO stage now times its extraction on its own parasitics.
 * `div4_seen` in the output framer serves no function (proved); its
   removal is an RTL change of the partition left for the next release.
 * The planned repeaters for the queue buses and mapper streams along the
   spine were not placed by query; repair places them.
-* Stage keys hold the checkout's path, so a clone in another folder runs
-  every stage again (several hours) rather than reusing a build cache.
 
 STAGE_DEPTH stays at 16. Each staging entry costs about 1,050 cells, so a
 depth of 8 would come nearer the 25,000-cell estimate, but at 8 entries the
