@@ -38,8 +38,8 @@ Clock tree              497
 Hold after the tree     171
 Global route            403
 Detailed route          2,844
-ECO                     ECO_TIME
-Final ECO               FINAL_TIME
+ECO                     running at the time of this record
+Final ECO               not run
 ======================  ==========
 
 The detailed route shared the machine with the CI run and two clock
@@ -72,19 +72,35 @@ ratio check failed::
     FAIL func SS clk_core->clk_div2 hold skew: 2426 paths, 45.3 to 105.9 ps, 5 over 100 ps, worst at u_queue.win_live[15][11]$_SDFFCE_PN0P_/D
     clock_report: 41 passed, 1 failed
 
-Route 07 had 98.0 ps at most for the same check. The captures are queue
-controller registers on clk_div2 branch 2, which carries three delay
-buffers and clocks ``win_live[15][11]`` at 500.3 ps (late, derated), and
-the launches are top clk_core registers about 106 ps earlier after the
-credit. The top's branches are balanced to one delay buffer (27 ps), and
-route 08's branch means fell a few picoseconds differently from route 07's.
+Route 07 had 98.0 ps at most for the same check. A copy of the clock
+report that also wrote every crossing path's launch and capture arrival
+(before the credit; a scratch session on the same files) shows where they
+come from. Of the 398 clk_core to clk_div2 hold paths over 100 ps before
+the credit, 378 start at ``u_clocks.core_rst``, the top's core reset
+register, whose clock arrives at 378.5 ps (early, derated), and 7 at
+``u_arbiter.grant_valid`` (373.4 ps). They end at queue controller
+registers on the late clk_div2 branches, ``win_live[15][11]`` at 500.8 ps
+(late, derated). The same two launch registers have room on the setup
+side: their clk_core to clk_div2 setup skews lie at -52.2 to -4.1 ps and
+-23.8 to -5.4 ps. The top's branches are balanced to one delay buffer
+(27 ps) and their leaves to a 40 ps window, and route 08's fell a few
+picoseconds differently from route 07's.
 
 ECO stages
 ----------
 
-ECO_LINES
+The ECO stage's own report lines up to the time of this record::
+
+    ECO rsi_top as routed: ECO fast hold: -17.8 ps ECO shift hold: 1.6 ps ECO slow setup: 46.8 ps
+    ECO rsi_top after hold repair: ECO fast hold: -2.8 ps ECO shift hold: 1.5 ps ECO slow setup: 46.1 ps
+
+As routed, route 08 had 124 hold endpoints under 0 at FF. The shift hold,
+setup and second hold steps were still to come.
 
 Not run
 -------
 
-SIGNOFF_STATE
+The rest of the ECO stage, the final ECO stage, the final and GDS stages,
+sign-off, flat timing, the own checks and the exit-criteria record have
+not run on route 08. The clock figures above are from the flow's
+extraction of the routed database, not from sign-off's.

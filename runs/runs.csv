@@ -36,3 +36,5 @@ rsi_line_group_signoff_08,rsi_line_group,signed off,73.1,0,3.1 (shift FF),0,0,77
 rsi_top_signoff_07,rsi_top,signed off,49.4,0,10.1 (func FF and shift FF),0,0,8281,make signoff RECORD=1 at d0b8431: SIGNOFF PASS 30 checks on route 07; own checks 12 of 13 (flat timing passes; skew); exit criteria 37 of 41
 rsi_top_release_02,rsi_top,signed off,49.4,0,10.1 (func FF and shift FF),0,0,8281,signoff run --release on route 07: SIGNOFF PASS 31 checks
 rsi_line_group_release_03,rsi_line_group,signed off,73.1,0,3.1 (shift FF),0,0,7775,signoff run --release: SIGNOFF PASS 29 checks; same GDS as release runs 01 and 02
+rsi_line_group_tree_01,rsi_line_group,signed off (failed),75.4,0,1.8 (sign-off figures),0,0,,divided trees delayed to clk_core at the tree stage (2 and 3 BUFx4); scripts/signoff.sh rsi_line_group: SIGNOFF FAIL 28 passed; electrical: 14 pins of one net over 320 ps at FF (up to 332.8 ps); the ECO stage did not look at slew
+rsi_line_group_signoff_09,rsi_line_group,signed off,75.6,0,1.4 (shift FF),0,0,,commit acb6b99: ECO times its extraction on its own SPEF and repairs slew within 15%; 3 repeaters and 7 hold buffers; scripts/signoff.sh rsi_line_group: SIGNOFF PASS 29 checks

@@ -32,7 +32,10 @@ reached sign-off, so the checkout's flow has no signed-off top yet.
   (`scripts/signoff.sh rsi_line_group` at commit `acb6b99`, sign-off 09,
   `runs/rsi_line_group_tree_01.rst`).
 * `rsi_top` at the current flow: route 08 (`runs/rsi_top_route_08.rst`),
-  ROUTE08_STATE
+  routed, with its ECO stage running when this was written; its final ECO
+  stage and its sign-off have not run. As routed, skew within every clock
+  meets at SS and FF, and five clk_core to clk_div2 hold crossings at SS
+  miss the 100 ps ratio limit by up to 5.9 ps.
 * `rsi_top` last signed off: SIGNOFF PASS, 30 passed, in the full run of
   `make signoff RECORD=1` at commit `d0b8431` (sign-off 07,
   `runs/rsi_top_signoff_07.rst`), on route 07 over the partition of
