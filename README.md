@@ -100,7 +100,7 @@ Changes since the release 1.1 pair, on the current flow:
 |---|---|---|---|
 | Partition setup, func SS | +73.1 ps | +75.6 ps | sign-off 09 |
 | Partition hold, func SS / FF, shift SS / FF | +34.3 / +9.1 / +28.4 / +3.1 ps | +33.4 / +9.2 / +14.7 / +1.4 ps | sign-off 09 |
-| Partition mean latency of the divided sinks, without derate, against its clk_core sinks | 42 ps (clk_div2) and 68 ps (clk_div4) early | within 15 ps (tree stage) | sign-off 09's database |
+| Mean arrival of a partition's divided sinks against its clk_core sinks, SS without derate | 42 ps (clk_div2) and 68 ps (clk_div4) early | 5.2 ps (clk_div2) and 4.3 ps (clk_div4) late in `u_group0` | route 08 as routed over sign-off 09's partition |
 | Skew within a clock, SS, credited (clk_core / clk_div2 / clk_div4) | 92.0 / 125.2 / 123.9 ps | 93.5 / 97.9 / 49.8 ps | route 08 as routed, before its ECO stages (flow extraction of the top, sign-off 09's of the partition) |
 | Skew within a clock, FF, credited | 76.9 / 86.4 / 102.2 ps | 72.3 / 71.1 / 60.0 ps | the same |
 | Skew across ratios | every crossing within 100 ps | clk_core to clk_div2 hold at SS: 5 of 2,426 paths over, up to 105.9 ps; the rest within | the same |
