@@ -93,9 +93,13 @@ The ECO stage's own report lines up to the time of this record::
 
     ECO rsi_top as routed: ECO fast hold: -17.8 ps ECO shift hold: 1.6 ps ECO slow setup: 46.8 ps
     ECO rsi_top after hold repair: ECO fast hold: -2.8 ps ECO shift hold: 1.5 ps ECO slow setup: 46.1 ps
+    ECO rsi_top after shift_hold repair: ECO fast hold: -2.8 ps ECO shift hold: -2.2 ps ECO slow setup: 46.0 ps
+    ECO rsi_top after setup repair: ECO fast hold: -2.5 ps ECO shift hold: 0.2 ps ECO slow setup: 46.0 ps
 
-As routed, route 08 had 124 hold endpoints under 0 at FF. The shift hold,
-setup and second hold steps were still to come.
+As routed, route 08 had 124 hold endpoints under 0 at FF. The two hold
+steps after the slew step were running. The shift steps of this stage
+still time shift mode as the earlier records describe, so the final ECO
+stage is the one whose shift figures count.
 
 Not run
 -------
