@@ -93,7 +93,7 @@ The ECO stage's own report lines up to the time of this record::
 
     ECO rsi_top as routed: ECO fast hold: -17.8 ps ECO shift hold: 1.6 ps ECO slow setup: 46.8 ps
     ECO rsi_top after hold repair: ECO fast hold: -2.8 ps ECO shift hold: 1.5 ps ECO slow setup: 46.1 ps
-    ECO rsi_top after shift_hold repair: ECO fast hold: -2.8 ps ECO shift hold: -2.2 ps ECO slow setup: 46.0 ps
+    ECO rsi_top after shift_hold repair: ECO fast hold: -2.8 ps ECO shift hold: -2.2 ps ECO slow setup: 46.1 ps
     ECO rsi_top after setup repair: ECO fast hold: -2.5 ps ECO shift hold: 0.2 ps ECO slow setup: 46.0 ps
 
 As routed, route 08 had 124 hold endpoints under 0 at FF. The two hold
