@@ -38,8 +38,8 @@ Clock tree              497
 Hold after the tree     171
 Global route            403
 Detailed route          2,844
-ECO                     running at the time of this record
-Final ECO               not run
+ECO                     9,627
+Final ECO               running at the time of this record
 ======================  ==========
 
 The detailed route shared the machine with the CI run and two clock
@@ -89,15 +89,18 @@ picoseconds differently from route 07's.
 ECO stages
 ----------
 
-The ECO stage's own report lines up to the time of this record::
+The ECO stage's own report lines::
 
     ECO rsi_top as routed: ECO fast hold: -17.8 ps ECO shift hold: 1.6 ps ECO slow setup: 46.8 ps
     ECO rsi_top after hold repair: ECO fast hold: -2.8 ps ECO shift hold: 1.5 ps ECO slow setup: 46.1 ps
     ECO rsi_top after shift_hold repair: ECO fast hold: -2.8 ps ECO shift hold: -2.2 ps ECO slow setup: 46.1 ps
     ECO rsi_top after setup repair: ECO fast hold: -2.5 ps ECO shift hold: 0.2 ps ECO slow setup: 46.0 ps
+    ECO rsi_top after hold_again repair: ECO fast hold: 10.0 ps ECO shift hold: 0.2 ps ECO slow setup: 45.8 ps
+    ECO rsi_top after shift_hold_again repair: ECO fast hold: 10.0 ps ECO shift hold: 9.5 ps ECO slow setup: 45.8 ps
+    ECO rsi_top at the end: ECO fast hold: 10.0 ps ECO shift hold: 9.5 ps ECO slow setup: 45.8 ps
 
-As routed, route 08 had 124 hold endpoints under 0 at FF. The two hold
-steps after the slew step were running. The shift steps of this stage
+As routed, route 08 had 124 hold endpoints under 0 at FF. Every step
+ended without a failure (``5_4_eco_status``). The shift steps of this stage
 still time shift mode as the earlier records describe, so the final ECO
 stage is the one whose shift figures count.
 

@@ -32,8 +32,9 @@ reached sign-off, so the checkout's flow has no signed-off top yet.
   (`scripts/signoff.sh rsi_line_group` at commit `acb6b99`, sign-off 09,
   `runs/rsi_line_group_tree_01.rst`).
 * `rsi_top` at the current flow: route 08 (`runs/rsi_top_route_08.rst`),
-  routed, with its ECO stage running when this was written; its final ECO
-  stage and its sign-off have not run. As routed, skew within every clock
+  routed and through its ECO stage (fast hold +10.0 ps, shift hold
+  +9.5 ps, slow setup +45.8 ps in the stage's own sessions), with its final
+  ECO stage running when this was written; its sign-off has not run. As routed, skew within every clock
   meets at SS and FF, and five clk_core to clk_div2 hold crossings at SS
   miss the 100 ps ratio limit by up to 5.9 ps.
 * `rsi_top` last signed off: SIGNOFF PASS, 30 passed, in the full run of
