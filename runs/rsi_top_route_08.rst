@@ -104,6 +104,34 @@ ended without a failure (``5_4_eco_status``). The shift steps of this stage
 still time shift mode as the earlier records describe, so the final ECO
 stage is the one whose shift figures count.
 
+Clock report after the ECO stage
+--------------------------------
+
+The same report on the ECO stage's result (``5_4_eco.odb`` and the
+stage's last extraction, over the partition of sign-off 09), worst pair
+over both levels with the derate and the credit (ps):
+
+==========  ========================  ========================
+Clock       SS                        FF
+==========  ========================  ========================
+clk_core    93.8                      72.0
+clk_div2    100.8                     71.5
+clk_div4    49.5                      59.8
+==========  ========================  ========================
+
+::
+
+    FAIL func SS clk_div2 skew: 100.8 ps with 16.4 ps of common-path credit at rsi_clk_core_spine/Y, limit 100 ps; all sinks from 385.1 to 514.8 ps (129.7 ps)
+    FAIL func SS clk_core->clk_div2 hold skew: 2426 paths, 46.2 to 108.8 ps, 6 over 100 ps, worst at u_queue.win_live[15][11]$_SDFFCE_PN0P_/D
+
+clk_div2 at SS now misses by 0.8 ps. Its latest sink is the clock pin of
+the queue bank SRAM ``u_bank3.u_sram`` (514.8 ps, late, derated), a 25 fF
+pin behind its own BUFx8 clock buffer, against a partition's
+``u_stage.beat_data[37]``; within the top alone clk_div2 has 98.6 ps
+(the same SRAM against ``u_queue.win_live[12][7]``). The crossings over
+100 ps still start at ``u_clocks.core_rst`` (388 of the paths over 100 ps
+before the credit) and ``u_arbiter.grant_valid`` (9).
+
 Not run
 -------
 

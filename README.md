@@ -34,9 +34,12 @@ reached sign-off, so the checkout's flow has no signed-off top yet.
 * `rsi_top` at the current flow: route 08 (`runs/rsi_top_route_08.rst`),
   routed and through its ECO stage (fast hold +10.0 ps, shift hold
   +9.5 ps, slow setup +45.8 ps in the stage's own sessions), with its final
-  ECO stage running when this was written; its sign-off has not run. As routed, skew within every clock
-  meets at SS and FF, and five clk_core to clk_div2 hold crossings at SS
-  miss the 100 ps ratio limit by up to 5.9 ps.
+  ECO stage running when this was written; its sign-off has not run. On
+  the ECO stage's result the clock report gives skew within a clock of
+  93.8 / 100.8 / 49.5 ps at SS and 72.0 / 71.5 / 59.8 ps at FF (clk_core /
+  clk_div2 / clk_div4), so clk_div2 misses by 0.8 ps at SS, and six
+  clk_core to clk_div2 hold crossings at SS miss the 100 ps ratio limit by
+  up to 8.8 ps.
 * `rsi_top` last signed off: SIGNOFF PASS, 30 passed, in the full run of
   `make signoff RECORD=1` at commit `d0b8431` (sign-off 07,
   `runs/rsi_top_signoff_07.rst`), on route 07 over the partition of
@@ -102,9 +105,9 @@ Changes since the release 1.1 pair, on the current flow:
 | Partition setup, func SS | +73.1 ps | +75.6 ps | sign-off 09 |
 | Partition hold, func SS / FF, shift SS / FF | +34.3 / +9.1 / +28.4 / +3.1 ps | +33.4 / +9.2 / +14.7 / +1.4 ps | sign-off 09 |
 | Mean arrival of a partition's divided sinks against its clk_core sinks, SS without derate | 42 ps (clk_div2) and 68 ps (clk_div4) early | 5.2 ps (clk_div2) and 4.3 ps (clk_div4) late in `u_group0` | route 08 as routed over sign-off 09's partition |
-| Skew within a clock, SS, credited (clk_core / clk_div2 / clk_div4) | 92.0 / 125.2 / 123.9 ps | 93.5 / 97.9 / 49.8 ps | route 08 as routed, before its ECO stages (flow extraction of the top, sign-off 09's of the partition) |
-| Skew within a clock, FF, credited | 76.9 / 86.4 / 102.2 ps | 72.3 / 71.1 / 60.0 ps | the same |
-| Skew across ratios | every crossing within 100 ps | clk_core to clk_div2 hold at SS: 5 of 2,426 paths over, up to 105.9 ps; the rest within | the same |
+| Skew within a clock, SS, credited (clk_core / clk_div2 / clk_div4) | 92.0 / 125.2 / 123.9 ps | 93.5 / 97.9 / 49.8 ps as routed; 93.8 / 100.8 / 49.5 ps after the ECO stage | route 08 (flow extraction of the top, sign-off 09's of the partition) |
+| Skew within a clock, FF, credited | 76.9 / 86.4 / 102.2 ps | 72.3 / 71.1 / 60.0 ps as routed; 72.0 / 71.5 / 59.8 ps after the ECO stage | the same |
+| Skew across ratios | every crossing within 100 ps | clk_core to clk_div2 hold at SS: 5 of 2,426 paths over, up to 105.9 ps, as routed; 6 over, up to 108.8 ps, after the ECO stage; the rest within | the same |
 
 ## Status
 
@@ -176,10 +179,13 @@ Open (each with its figure in `signoff/pending`):
   attempt delays the partition's divided trees to its clk_core tree. Timed
   over route 07's top, the new partition brings every clock within
   100 ps (SS 91.9 / 89.7 / 56.0 ps). Route 08, the top run again over it,
-  meets within-clock skew as routed but has five clk_core to clk_div2 hold
-  crossings at SS over 100 ps (up to 105.9 ps, ending at the queue
-  controller's `win_live` registers), where route 07 had 98.0 ps at most.
-  Route 08 has not reached sign-off.
+  has 100.8 ps in clk_div2 at SS after its ECO stage (97.9 ps as routed),
+  set by the clock pin of the queue bank SRAM `u_bank3.u_sram`, a 25 fF
+  pin behind a BUFx8, and six clk_core to clk_div2 hold crossings at SS
+  over 100 ps (up to 108.8 ps), which start at the early top registers
+  `u_clocks.core_rst` and `u_arbiter.grant_valid`; route 07 had 98.0 ps
+  at most there. All three attempts have now missed. Route 08 has not
+  reached sign-off.
 * Flat shift hold at FF is +1.3 ps at its worst on route 07, at the
   partitions' clk_ring to clk_core synchronizers: bringing the ring pins to
   the core pins moved this direction by as much as it moved the other.
