@@ -35,7 +35,8 @@ reached sign-off, so the checkout's flow has no signed-off top yet.
   routed and through its ECO stage (fast hold +10.0 ps, shift hold
   +9.5 ps, slow setup +45.8 ps in the stage's own sessions), with its final
   ECO stage running when this was written; its sign-off has not run. On
-  the ECO stage's result the clock report gives skew within a clock of
+  the ECO stage's result, with the flow's extraction of the top, the clock
+  report gives skew within a clock of
   93.8 / 100.8 / 49.5 ps at SS and 72.0 / 71.5 / 59.8 ps at FF (clk_core /
   clk_div2 / clk_div4), so clk_div2 misses by 0.8 ps at SS, and six
   clk_core to clk_div2 hold crossings at SS miss the 100 ps ratio limit by
