@@ -309,8 +309,8 @@ The mutant delays the reset by one edge, which lets one more word leave only
 if a word reaches the output register at that edge. ``+test=resets``
 therefore ends its ring resets with one that has frames in flight: it posts
 four requests for node 6 and pulls the pin 7 clk_ring cycles after the first
-header enters, the 10 cycles of ring latency less the 3 edges that the reset
-takes.
+header enters: the 10 cycles that a frame takes through the five nodes,
+before the output register, less the 3 edges that the reset takes.
 
 Partition phase counter
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -598,7 +598,7 @@ the top's registers, 748.8 ps, is the 0.749 ns that sign-off reports.
 top's ``clk_core`` pin to every register clock pin at both levels. It fails
 when insertion is above 600 ps (clk_core) or 700 ps (divided clocks), when
 the skew within a clock is above 100 ps, or when the launch-to-capture skew
-of a path between two of these clocks is above 100 ps.
+of a register pair between two of these clocks is above 100 ps.
 
 The skew within a clock is taken pair by pair, as a timing path sees it:
 the late arrival at one sink less the early arrival at the other, less the
@@ -612,7 +612,24 @@ prints the worst pair of each level and of the whole clock, with the shared
 pin and its credit. The spread from the earliest early to the latest late
 arrival of all sinks, which has no credit, is printed beside it.
 ``CLOCK_SKEW_PS=80`` was seen to fail the skew checks of clk_core (92.0 ps)
-on route 07. The 450 to 500 ps window of the plan is
+on route 07.
+
+A ratio-crossing path's skew depends only on its launch and capture clock
+pins, so the crossing check judges register pairs, not one path per
+endpoint. For each clock pair and check, OpenSTA's timed paths give the
+endpoints of the capture clock that a launch-clock register reaches. Every
+launch-clock register in the fan-in of such an endpoint is then paired with
+the endpoint's register. The setup skew is the early capture arrival less
+the late launch arrival, the hold skew the late capture arrival less the
+early launch arrival, each with the common-path credit at the last pin that
+the two clock paths share, taken from the traced tree as within a clock.
+On the 50 worst paths of each clock pair and check, that credit must equal
+the one in OpenSTA's own path report, or the session stops. A pair over the
+limit must also have a timed path between its registers, and the count of
+pairs that have none (such as a scan connection) is printed. Only the 200
+worst pairs over the limit are searched, and the rest count as over. Min and
+Max cover every pair. The pairs over the limit are listed in
+``crossing_pairs_over.txt``. The 450 to 500 ps window of the plan is
 reported without failing. Both scripts write to ``build/flat/`` (``--out``
 to change it), run every session at once unless ``--jobs`` limits them, and
 end with a line ``N passed, M failed``. ``--no-spef`` and ``--ideal-clocks``

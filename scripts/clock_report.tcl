@@ -321,12 +321,31 @@ foreach clock $clocks {
   show [format "%-9s %8.1f %8.1f" $clock [dict get $path_skew $clock setup] [dict get $path_skew $clock hold]]
 }
 
-# Skew of every path between clk_core, clk_div2 and clk_div4
-# A path's skew is its capture clock arrival less its launch clock arrival,
-# early against late as the check takes them. Where that exceeds the limit,
-# the common-path credit is added, read from one report of those paths. The
-# credit is never more than the early-to-late spread at either clock pin, so
-# a path that even that spread leaves over the limit is judged without it.
+# Skew of every ratio-crossing pair of registers
+# A pair's skew is its capture clock arrival less its launch clock arrival,
+# late launch against early capture for setup and early launch against late
+# capture for hold, with the common-path credit at the last pin that both
+# clock paths pass, as for the skew within a clock. Every register of the
+# launch clock in the fan-in of a crossing endpoint is judged, because a
+# path's skew depends only on its two clock pins, and the worst-slack path
+# into an endpoint need not start at the latest or earliest register.
+
+# Common-path credit of a pair, from the traced clock paths
+proc pair_credit {launch_instance capture_instance} {
+  set shared ""
+  foreach launch_step $::chain($launch_instance) capture_step $::chain($capture_instance) {
+    if {$launch_step ne $capture_step} {
+      break
+    }
+    set shared $launch_step
+  }
+  if {$shared eq ""} {
+    error "the clock paths of $launch_instance and $capture_instance share no pin"
+  }
+  return [list [expr {$::node_late($shared) - $::node_early($shared)}] $shared]
+}
+
+# Credit that OpenSTA takes on reported paths: {endpoint {credit launch_arrival capture_arrival}}
 proc common_path_credits {ends} {
   sta::set_report_path_format json
   sta::redirect_file_begin $::out/credit.json
@@ -354,9 +373,29 @@ proc common_path_credits {ends} {
   return $credits
 }
 
+# Instances of the launch clock's registers in the fan-in of an endpoint
+proc fanin_registers {endpoint launch} {
+  set key "$launch,[get_full_name $endpoint]"
+  if {[info exists ::fanin($key)]} {
+    return $::fanin($key)
+  }
+  set found [dict create]
+  foreach start [get_fanin -to $endpoint -flat -startpoints_only] {
+    set instance [get_full_name [$start instance]]
+    if {[info exists ::sink($instance)] && [lindex $::sink($instance) 1] eq $launch} {
+      dict set found $instance 1
+    }
+  }
+  set ::fanin($key) [dict keys $found]
+  return $::fanin($key)
+}
+
 if {$mode eq "func"} {
-  set credited 0
   set crossing_rows {}
+  set checked_credits 0
+  set untimed_pairs 0
+  set over_file [open $out/crossing_pairs_over.txt w]
+  puts $over_file "# launch capture check skew_ps credit_ps shared_pin"
   foreach launch $clocks {
     # Take the launch registers from the measured sinks, because
     # all_registers -clock clk_core also returns those of the divided clocks.
@@ -366,11 +405,11 @@ if {$mode eq "func"} {
         continue
       }
       foreach {side check} {max setup min hold} {
-        set paths {}
+        # Find the endpoints that a path from the launch clock reaches
+        set ends {}
         set outputs 0
         foreach end [find_timing_paths -path_delay $side -from $launch_pins -to [get_clocks $capture] \
             -group_path_count 1000000 -endpoint_path_count 1] {
-          set start [get_property $end startpoint]
           if {[get_name [get_property $end startpoint_clock]] ne $launch} {
             error "a path to [get_full_name [get_property $end endpoint]] from the $launch registers is launched by [get_name [get_property $end startpoint_clock]]"
           }
@@ -381,96 +420,130 @@ if {$mode eq "func"} {
             incr outputs
             continue
           }
-          set launch_instance [get_full_name [$start instance]]
           set capture_instance [get_full_name [$capture_pin instance]]
+          set launch_instance [get_full_name [[get_property $end startpoint] instance]]
           foreach instance [list $launch_instance $capture_instance] {
             if {![info exists sink($instance)]} {
               error "no clock arrival measured at $instance, on a path from $launch to $capture"
             }
           }
-          lassign $sink($launch_instance) - - - launch_early launch_late - launch_origin
-          lassign $sink($capture_instance) - - - capture_early capture_late - capture_origin
-          if {$side eq "max"} {
-            set launch_arrival $launch_late
-            set capture_arrival $capture_early
-          } else {
-            set launch_arrival $launch_early
-            set capture_arrival $capture_late
-          }
-          set skew [expr {$capture_arrival - $launch_arrival}]
-          set spread [expr {min($launch_late - $launch_early, $capture_late - $capture_early)}]
-          if {$side eq "max"} {
-            set rescuable [expr {$skew < -$crossing_limit && $skew + $spread >= -$crossing_limit}]
-          } else {
-            set rescuable [expr {$skew > $crossing_limit && $skew - $spread <= $crossing_limit}]
-          }
-          lappend paths [list $end [get_full_name $endpoint] $skew $rescuable \
-            [expr {$launch_arrival + $launch_origin}] [expr {$capture_arrival + $capture_origin}]]
+          lappend ends [list $end $endpoint $launch_instance $capture_instance]
         }
 
-        # Add the credit where it can bring the skew within the limit
-        set over_ends [lmap path $paths {expr {[lindex $path 3] ? [lindex $path 0] : [continue]}}]
-        set credits [expr {[llength $over_ends] ? [common_path_credits $over_ends] : {}}]
-        set count 0
-        set over 0
-        set low ""
-        set high ""
-        foreach path $paths {
-          lassign $path end name skew rescuable launch_arrival capture_arrival
-          if {$rescuable} {
+        # Check the credit against OpenSTA's on the worst-slack paths nearest the limit
+        # This comes first, because a later path search frees these path ends.
+        set sample [lrange [lsort -real -decreasing -index 1 [lmap item $ends {
+          lassign $item end - launch_instance capture_instance
+          lassign $sink($launch_instance) - - - launch_early launch_late
+          lassign $sink($capture_instance) - - - capture_early capture_late
+          list $item [expr {$side eq "max" ? $launch_late - $capture_early : $capture_late - $launch_early}]
+        }]] 0 49]
+        if {[llength $sample]} {
+          set credits [common_path_credits [lmap row $sample {lindex $row 0 0}]]
+          foreach row $sample {
+            lassign [lindex $row 0] end endpoint launch_instance capture_instance
+            set name [get_full_name $endpoint]
             if {![dict exists $credits $name]} {
               error "no report of the path to $name in $out/credit.json"
             }
-            lassign [dict get $credits $name] credit reported_launch reported_capture
-            # Check the report takes the arrivals measured at the clock pins
-            foreach {measured reported} [list $launch_arrival $reported_launch $capture_arrival $reported_capture] {
-              if {abs($measured - $reported) > max(0.5, 1e-3 * abs($measured))} {
-                error [format "the path to %s takes a clock arrival of %.1f ps where %.1f ps was measured" $name $reported $measured]
-              }
+            lassign [dict get $credits $name] reported - -
+            set credit [lindex [pair_credit $launch_instance $capture_instance] 0]
+            if {$side eq "min"} {
+              set credit [expr {-$credit}]
             }
-            if {($side eq "max" && $credit < 0) || ($side eq "min" && $credit > 0)} {
-              error "the common-path credit of the path to $name has the wrong sign"
+            if {abs($credit - $reported) > max(0.5, 0.01 * abs($reported))} {
+              error [format "the common-path credit of %s to %s is %.1f ps from the clock paths but %.1f ps in OpenSTA's report" \
+                $launch_instance $capture_instance $credit $reported]
             }
-            set skew [expr {$skew + $credit}]
-            incr credited
-          }
-          incr count
-          if {abs($skew) > $crossing_limit} {
-            incr over
-          }
-          if {$low eq "" || $skew < $low} {
-            set low $skew
-            set low_end $name
-          }
-          if {$high eq "" || $skew > $high} {
-            set high $skew
-            set high_end $name
+            incr checked_credits
           }
         }
-        lappend crossing_rows [list $launch $capture $check $count $outputs $low $high $over]
-        if {$count} {
-          set worst_end [expr {abs($low) > abs($high) ? $low_end : $high_end}]
-          set detail [format "%d paths, %.1f to %.1f ps, %d over %.0f ps, worst at %s" $count $low $high $over $crossing_limit $worst_end]
+
+        # Judge every launch register in each endpoint's fan-in
+        set pairs 0
+        set over {}
+        set low ""
+        set high ""
+        foreach item $ends {
+          lassign $item end endpoint path_launch capture_instance
+          set starts [fanin_registers $endpoint $launch]
+          if {$path_launch ni $starts} {
+            error "the fan-in of [get_full_name $endpoint] misses $path_launch, where its worst path starts"
+          }
+          lassign $sink($capture_instance) - - - capture_early capture_late
+          foreach launch_instance $starts {
+            lassign $sink($launch_instance) - - - launch_early launch_late
+            lassign [pair_credit $launch_instance $capture_instance] credit shared
+            if {$side eq "max"} {
+              set skew [expr {$capture_early - $launch_late + $credit}]
+            } else {
+              set skew [expr {$capture_late - $launch_early - $credit}]
+            }
+            incr pairs
+            if {abs($skew) > $crossing_limit} {
+              lappend over [list $launch_instance $capture_instance $endpoint $skew $credit $shared]
+            }
+            if {$low eq "" || $skew < $low} {
+              set low $skew
+              set low_pair "$launch_instance to $capture_instance"
+            }
+            if {$high eq "" || $skew > $high} {
+              set high $skew
+              set high_pair "$launch_instance to $capture_instance"
+            }
+          }
+        }
+
+        # Hold each pair over the limit to a timed path between its registers
+        # A search per pair is slow, so past the first 200 a pair counts as
+        # over without one.
+        set over_count 0
+        set searched 0
+        foreach item [lsort -real -decreasing -index 3 [lmap item $over {linsert $item 3 [expr {abs([lindex $item 3])}]}]] {
+          lassign $item launch_instance capture_instance endpoint - skew credit shared
+          if {[incr searched] > 200} {
+            incr over_count
+            puts $over_file [format "%s %s %s %.1f %.1f %s not searched" $launch_instance $capture_instance $check $skew $credit $shared]
+            continue
+          }
+          set timed [find_timing_paths -path_delay $side -from [sta::find_pin [lindex $sink($launch_instance) 0]] \
+            -to $endpoint -endpoint_path_count 1]
+          if {![llength $timed]} {
+            incr untimed_pairs
+            puts $over_file [format "%s %s %s %.1f %.1f %s untimed" $launch_instance $capture_instance $check $skew $credit $shared]
+            continue
+          }
+          incr over_count
+          puts $over_file [format "%s %s %s %.1f %.1f %s" $launch_instance $capture_instance $check $skew $credit $shared]
+        }
+
+        lappend crossing_rows [list $launch $capture $check $pairs [llength $ends] $outputs $low $high $over_count]
+        if {$pairs} {
+          set worst_pair [expr {abs($low) > abs($high) ? $low_pair : $high_pair}]
+          set detail [format "%d register pairs into %d endpoints, %.1f to %.1f ps, %d over %.0f ps, worst %s" \
+            $pairs [llength $ends] $low $high $over_count $crossing_limit $worst_pair]
         } else {
           set detail "no register-to-register path"
         }
-        flat_result [expr {$over == 0}] "$session $launch->$capture $check skew" $detail
+        flat_result [expr {$over_count == 0}] "$session $launch->$capture $check skew" $detail
       }
     }
   }
+  close $over_file
   show ""
-  show "Launch-to-capture skew of paths between the core clocks (ps)"
-  show [format "%-9s %-9s %-6s %6s %7s %8s %8s %6s" Launch Capture Check Paths Outputs Min Max Over]
+  show "Launch-to-capture skew of register pairs between the core clocks (ps)"
+  show [format "%-9s %-9s %-6s %7s %9s %7s %8s %8s %6s" Launch Capture Check Pairs Endpoints Outputs Min Max Over]
   foreach row $crossing_rows {
-    lassign $row launch capture check count outputs low high over
-    if {$count} {
-      show [format "%-9s %-9s %-6s %6d %7d %8.1f %8.1f %6d" $launch $capture $check $count $outputs $low $high $over]
+    lassign $row launch capture check pairs endpoints outputs low high over
+    if {$pairs} {
+      show [format "%-9s %-9s %-6s %7d %9d %7d %8.1f %8.1f %6d" $launch $capture $check $pairs $endpoints $outputs $low $high $over]
     } else {
-      show [format "%-9s %-9s %-6s %6d %7d %8s %8s %6d" $launch $capture $check $count $outputs - - $over]
+      show [format "%-9s %-9s %-6s %7d %9d %7d %8s %8s %6d" $launch $capture $check $pairs $endpoints $outputs - - $over]
     }
   }
-  show "Common-path credit added to $credited paths that it could bring within the limit."
-  puts "[elapsed] measured the crossing paths"
+  show "Common-path credit taken from the clock paths on every pair, and found equal to OpenSTA's on $checked_credits worst-slack paths."
+  show "Pairs over the limit with no timed path between their registers, not judged: $untimed_pairs."
+  puts "[elapsed] measured the crossing pairs"
 }
 
 # Measure the tree at SS without derates against the target window

@@ -181,18 +181,21 @@ def clock_session(corner):
             session["path_skew"][found.group(1)] = (float(found.group(2)), float(found.group(3)))
             session["path_skew_lines"].append(line)
             continue
-        if line == "Launch-to-capture skew of paths between the core clocks (ps)":
+        if line == "Launch-to-capture skew of register pairs between the core clocks (ps)":
             table = "crossing"
             continue
-        if re.fullmatch(r"Launch\s+Capture\s+Check\s+Paths\s+Outputs\s+Min\s+Max\s+Over", line):
+        if re.fullmatch(r"Launch\s+Capture\s+Check\s+Pairs\s+Endpoints\s+Outputs\s+Min\s+Max\s+Over", line):
             session["crossing_lines"].append(line)
             continue
-        found = re.fullmatch(rf"(clk_\w+)\s+(clk_\w+)\s+(setup|hold)\s+(\d+)\s+(\d+)\s+({number}|-)\s+({number}|-)\s+(\d+)", line)
+        found = re.fullmatch(rf"(clk_\w+)\s+(clk_\w+)\s+(setup|hold)\s+(\d+)\s+(\d+)\s+(\d+)\s+({number}|-)\s+({number}|-)\s+(\d+)", line)
         if found and table == "crossing":
             session["crossing"].append(found.groups())
             session["crossing_lines"].append(line)
             continue
-        if re.fullmatch(r"Common-path credit added to \d+ paths that it could bring within the limit\.", line):
+        if re.fullmatch(r"Common-path credit taken from the clock paths on every pair, and found equal to OpenSTA's on \d+ worst-slack paths\.", line):
+            session["crossing_lines"].append(line)
+            continue
+        if re.fullmatch(r"Pairs over the limit with no timed path between their registers, not judged: \d+\.", line):
             session["crossing_lines"].append(line)
             continue
         if re.fullmatch(rf"Every core sink without derate: {number} to {number} ps, \d+ of \d+ outside the \S+ to \S+ ps window", line):
@@ -317,9 +320,9 @@ for corner in corners:
         judge(f"Skew, {clock}, {corner}", "100 ps", verdict, detail.replace(", limit 100 ps", ""))
 for corner in corners:
     session = sessions[corner]
-    for launch, capture, check, paths, outputs, low, high, over in session["crossing"]:
+    for launch, capture, check, pairs, endpoints, outputs, low, high, over in session["crossing"]:
         verdict, detail, _ = session["results"][(f"{launch}->{capture}", f"{check} skew")]
-        figure = f"{low} to {high} ps, {over} of {paths} paths over" if int(paths) else "no path"
+        figure = f"{low} to {high} ps, {over} of {pairs} register pairs over" if int(pairs) else "no path"
         judge(f"{launch} to {capture}, {check}, {corner}", "100 ps", verdict, figure)
 # Sort the phase scenarios of every seed by kind
 kinds = {"block": {}, "chip": {}, "power-on": {}, "other": {}}
@@ -431,11 +434,13 @@ for corner in corners:
     session = sessions[corner]
     heading = f"Skew of the ratio-crossing paths, {corner}"
     out += [heading, "-" * len(heading), ""]
-    out += ["A path's skew is its capture clock arrival less its launch clock arrival,",
-            "late against early for setup and early against late for hold, with the",
-            "common-path credit added where it can bring a path within the limit.",
-            "A path into an output port is counted under Outputs and not judged.", ""]
-    out += literal("Paths between the core clocks (ps)", session["crossing_lines"])
+    out += ["A pair's skew is its capture clock arrival less its launch clock arrival,",
+            "late launch against early capture for setup and early launch against late",
+            "capture for hold, with the common-path credit at the last pin that both",
+            "clock paths pass. Every launch-clock register in the fan-in of each",
+            "crossing endpoint is paired with that endpoint's register. A path into",
+            "an output port is counted under Outputs and not judged.", ""]
+    out += literal("Register pairs between the core clocks (ps)", session["crossing_lines"])
     out += literal("Verdicts of the clock report", [line for line in session["result_lines"] if "->" in line])
 heading = "Divider phase"
 out += [heading, "-" * len(heading), ""]
