@@ -173,6 +173,11 @@ module rsi_clocks_tb;
       if (top_div4_tick !== group_div4_tick) fail("div4_tick differs between levels");
       if (top_ports_open !== group_ports_open) fail("ports_open differs between levels");
 
+      // Load 0 in the last reset cycle, as the counter does
+      if (!top_core_rst && previous_rst) begin
+        model_count = 0;
+      end
+
       // Edges and ports against the reference
       if (model_valid) begin
         if (top_clk_div2 !== expect_div2) fail($sformatf("clk_div2 edge %0b, expected %0b", top_clk_div2, expect_div2));
