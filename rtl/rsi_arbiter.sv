@@ -3,12 +3,14 @@ module rsi_arbiter (
   input  logic                              clk_core,
   input  logic                              core_rst,
   input  logic                              div2_tick,
-  input  logic [rsi_pkg::LINES-1:0]         line_active,
   input  logic [rsi_pkg::LINES-1:0][7:0]    cfg_n,
   input  logic [rsi_pkg::LINES-1:0][4:0]    cfg_r,
   input  logic [rsi_pkg::LINES-1:0][4:0]    cfg_q,
   input  logic                              head_valid,
   input  logic [3:0]                        head_line,
+  input  logic                              head_first,
+  output logic                              head_take,
+  output logic [rsi_pkg::LINES-1:0]         lines_waiting,
   output logic                              start,
   output logic [7:0]                        start_sid,
   output logic                              enc_start,
@@ -24,6 +26,7 @@ module rsi_arbiter (
   output logic [3:0]                        grant_line,
   output logic [7:0]                        grant_sid,
   output logic [4:0]                        grant_words,
+  output logic                              grant_first,
   input  logic                              replay_valid,
   // verilator lint_off UNUSEDSIGNAL
   // Only the partition of a replay matters for credit.
@@ -53,61 +56,74 @@ module rsi_arbiter (
     end
   end
 
-  // Head DTU: look up its line, size it, grant it, hand it to the encoder
-  typedef enum logic [1:0] {
-    IDLE,
-    SIZE,
-    READY,
-    GRANTED
-  } dtu_state_t;
-
-  dtu_state_t dtu_state;
+  // Waiting stage: take a head, size it, and hold it until its grant
+  logic       wait_valid;
+  logic       wait_sized;
+  logic       wait_first;
+  logic [3:0] wait_line;
+  logic [7:0] wait_n;
+  logic [4:0] wait_r;
+  logic [4:0] wait_q;
   logic [3:0] words_per_codeword;
   logic [4:0] dtu_words;
   logic [1:0] dtu_group;
   logic       grant_take;
   logic       replay_take;
 
-  assign dtu_group = enc_line[1:0];
-  assign enc_start = dtu_state == GRANTED && enc_ready;
+  assign head_take = head_valid && !wait_valid;
+  assign dtu_group = wait_line[1:0];
+
+  always_ff @(posedge clk_core) begin
+    if (core_rst) begin
+      wait_valid <= 1'b0;
+      wait_sized <= 1'b0;
+    end else if (head_take) begin
+      wait_valid <= 1'b1;
+      wait_sized <= 1'b0;
+    end else if (grant_take) begin
+      wait_valid <= 1'b0;
+    end else if (wait_valid) begin
+      wait_sized <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (head_take) begin
+      wait_line <= head_line;
+      wait_first <= head_first;
+      wait_n <= cfg_n[head_line];
+      wait_r <= cfg_r[head_line];
+      wait_q <= cfg_q[head_line];
+      words_per_codeword <= {1'b0, cfg_n[head_line][7:5]} + {3'b000, cfg_n[head_line][4:0] != 5'd0};
+    end
+    if (wait_valid && !wait_sized) begin
+      dtu_words <= 5'(wait_q * words_per_codeword);
+    end
+  end
+
+  // Granted stage: hold the granted DTU until the encoder takes it
+  logic enc_valid;
+
+  assign enc_start = enc_valid && enc_ready;
   assign start = enc_start;
   assign start_sid = grant_sid;
 
   always_ff @(posedge clk_core) begin
     if (core_rst) begin
-      dtu_state <= IDLE;
-    end else begin
-      case (dtu_state)
-        IDLE: begin
-          if (head_valid) begin
-            dtu_state <= SIZE;
-          end
-        end
-        SIZE: dtu_state <= READY;
-        READY: begin
-          if (grant_take) begin
-            dtu_state <= GRANTED;
-          end
-        end
-        default: begin
-          if (enc_ready) begin
-            dtu_state <= IDLE;
-          end
-        end
-      endcase
+      enc_valid <= 1'b0;
+    end else if (grant_take) begin
+      enc_valid <= 1'b1;
+    end else if (enc_start) begin
+      enc_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge clk_core) begin
-    if (dtu_state == IDLE) begin
-      enc_line <= head_line;
-      enc_n <= cfg_n[head_line];
-      enc_r <= cfg_r[head_line];
-      enc_q <= cfg_q[head_line];
-      words_per_codeword <= {1'b0, cfg_n[head_line][7:5]} + {3'b000, cfg_n[head_line][4:0] != 5'd0};
-    end
-    if (dtu_state == SIZE) begin
-      dtu_words <= 5'(enc_q * words_per_codeword);
+    if (grant_take) begin
+      enc_line <= wait_line;
+      enc_n <= wait_n;
+      enc_r <= wait_r;
+      enc_q <= wait_q;
     end
   end
 
@@ -164,7 +180,9 @@ module rsi_arbiter (
   // The replay takes credit first and holds back new DTUs of its partition
   assign replay_take = div2_tick && replay_seen
                        && 32'(credit[replay_group]) >= 32'(replay_words_seen);
-  assign grant_take = div2_tick && dtu_state == READY && free_seen
+  // start_sid is read from grant_sid, so the next grant waits until the
+  // granted DTU has started.
+  assign grant_take = div2_tick && wait_valid && wait_sized && !enc_valid && free_seen
                       && 32'(credit[dtu_group]) >= 32'(dtu_words)
                       && !(replay_seen && replay_group == dtu_group);
 
@@ -200,20 +218,20 @@ module rsi_arbiter (
     end
   end
 
-  // Next SID per line, held at 1 while the line is inactive
+  // Next SID per line
+  // The SID sequence restarts with the first DTU reached in each activation
+  // of its line, not at the activation itself, because DTUs reached before
+  // a disable are still granted and keep the old sequence.
   logic [LINES-1:0][7:0] next_sid;
+  logic [7:0]            sid;
+
+  assign sid = wait_first ? 8'd1 : next_sid[wait_line];
 
   always_ff @(posedge clk_core) begin
     if (core_rst) begin
       next_sid <= {LINES{8'd1}};
-    end else begin
-      for (int line = 0; line < LINES; line++) begin
-        if (!line_active[line]) begin
-          next_sid[line] <= 8'd1;
-        end else if (grant_take && enc_line == 4'(line)) begin
-          next_sid[line] <= next_sid[line] == 8'd255 ? 8'd1 : next_sid[line] + 8'd1;
-        end
-      end
+    end else if (grant_take) begin
+      next_sid[wait_line] <= sid == 8'd255 ? 8'd1 : sid + 8'd1;
     end
   end
 
@@ -234,10 +252,23 @@ module rsi_arbiter (
 
   always_ff @(posedge clk_core) begin
     if (grant_take) begin
-      grant_line <= enc_line;
-      grant_sid <= next_sid[enc_line];
+      grant_line <= wait_line;
+      grant_sid <= sid;
       grant_words <= dtu_words;
+      grant_first <= wait_first;
       enc_slot <= free_slot_seen;
+    end
+  end
+
+  // Lines with a DTU taken and not yet granted, or granted in this clk_div2
+  // cycle. The queue controller counts the grant from the next edge.
+  always_comb begin
+    lines_waiting = '0;
+    if (wait_valid) begin
+      lines_waiting[wait_line] = 1'b1;
+    end
+    if (grant_valid) begin
+      lines_waiting[grant_line] = 1'b1;
     end
   end
 

@@ -17,6 +17,9 @@ module rsi_ingress (
   input  logic [rsi_pkg::LINES-1:0][4:0]        cfg_q,
   output logic                                  head_valid,
   output logic [3:0]                            head_line,
+  output logic                                  head_first,
+  input  logic                                  head_take,
+  output logic [rsi_pkg::LINES-1:0]             lines_reached,
   input  logic                                  start,
   input  logic [7:0]                            start_sid,
   output logic                                  msg_valid,
@@ -25,6 +28,7 @@ module rsi_ingress (
   output logic [7:0]                            count_framing
 );
 
+  import rsi_pkg::LINES;
   import rsi_pkg::MAX_PARITY;
   import rsi_pkg::SLOT_WORDS;
   import rsi_pkg::STAGE_DEPTH;
@@ -32,11 +36,18 @@ module rsi_ingress (
   // A DTU must fit one slot and the staging buffer of its partition
   localparam int MAX_DTU_WORDS = STAGE_DEPTH < SLOT_WORDS ? STAGE_DEPTH : SLOT_WORDS;
 
+  // The queue controller takes three events per DTU, and RRC messages may
+  // take every second cycle of it, so a DTU must last six clk_div2 cycles.
+  localparam int MIN_DTU_BYTES = 12;
+
   // Three entries take the words still in flight when fr_ready falls. The
   // rest let the next DTU's head be found and granted while the current DTU
   // drains, which keeps the encoder busy across DTU boundaries.
   localparam int DEPTH = 16;
   localparam int POINTER_BITS = $clog2(DEPTH) + 1;
+
+  // Heads taken by the arbiter and not yet started, one per arbiter stage
+  localparam int TAKEN_DEPTH = 2;
 
   typedef logic [POINTER_BITS-1:0] pointer_t;
 
@@ -150,6 +161,7 @@ module rsi_ingress (
   logic [7:0]  head_low_byte;
   logic        head_eop;
   logic        look_active;
+  logic        look_first;
   logic [7:0]  look_n;
   logic [4:0]  look_r;
   logic [4:0]  look_q;
@@ -157,6 +169,7 @@ module rsi_ingress (
   logic [3:0]  look_words_per_codeword;
   logic        shape_ok;
   logic [7:0]  look_words;
+  logic        size_ok;
   logic [9:0]  product_low;
   logic [9:0]  product_high;
   logic [9:0]  head_bytes;
@@ -165,6 +178,7 @@ module rsi_ingress (
 
   assign scan_word = fifo[scan_pointer[POINTER_BITS-2:0]];
   assign head_valid = head_state == HEAD;
+  assign head_first = look_first;
 
   always_ff @(posedge clk_core) begin
     if (core_rst) begin
@@ -193,7 +207,7 @@ module rsi_ingress (
           end
         end
         default: begin
-          if (start) begin
+          if (head_take) begin
             head_state <= SCAN;
             scan_pointer <= scan_pointer + 1'b1;
           end
@@ -204,7 +218,7 @@ module rsi_ingress (
 
   // Drop DTUs of inactive lines, and of lines set outside the limits so
   // that such a line cannot block the others
-  assign head_accept = shape_ok && look_active && look_words <= 8'(MAX_DTU_WORDS);
+  assign head_accept = shape_ok && size_ok && look_active && look_words <= 8'(MAX_DTU_WORDS);
   assign head_drop = head_state == DECIDE && !head_accept;
 
   // Look up the line and size the DTU, one step per cycle
@@ -228,6 +242,7 @@ module rsi_ingress (
     end
     if (head_state == PRODUCT) begin
       look_words <= look_q * look_words_per_codeword;
+      size_ok <= 13'(look_q) * 13'(look_n) >= 13'(MIN_DTU_BYTES);
       product_low <= (look_q[0] ? 10'(look_k) : 10'd0)
                      + (look_q[1] ? 10'(look_k) << 1 : 10'd0)
                      + (look_q[2] ? 10'(look_k) << 2 : 10'd0);
@@ -236,6 +251,85 @@ module rsi_ingress (
     end
     if (head_state == DECIDE) begin
       head_bytes <= product_low + product_high;
+    end
+  end
+
+  // Lines with a DTU between its look-up and the arbiter
+  always_comb begin
+    lines_reached = '0;
+    if (head_state == LOOKUP) begin
+      lines_reached[head_line] = line_active[head_line];
+    end else if (head_state != SCAN) begin
+      lines_reached[head_line] = look_active;
+    end
+  end
+
+  // Mark the first DTU reached in each activation of a line
+  // A DTU dropped by its shape gives the mark back, because it takes no SID.
+  logic [LINES-1:0] active_before;
+  logic [LINES-1:0] fresh;
+  logic [LINES-1:0] fresh_now;
+
+  assign fresh_now = fresh | (line_active & ~active_before);
+
+  always_ff @(posedge clk_core) begin
+    active_before <= line_active;
+    if (core_rst) begin
+      fresh <= '1;
+    end else begin
+      fresh <= fresh_now;
+      if (head_state == LOOKUP && line_active[head_line]) begin
+        fresh[head_line] <= 1'b0;
+      end
+      if (head_drop && look_active && look_first) begin
+        fresh[head_line] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (head_state == LOOKUP) begin
+      look_first <= fresh_now[head_line];
+    end
+  end
+
+  // Taken heads wait here for their start, oldest first
+  typedef struct packed {
+    pointer_t   pointer;
+    logic [9:0] bytes;
+    logic       eop;
+    logic [7:0] low_byte;
+  } taken_t;
+
+  localparam int TAKEN_BITS = $clog2(TAKEN_DEPTH) + 1;
+
+  taken_t                taken [TAKEN_DEPTH];
+  logic [TAKEN_BITS-1:0] taken_write;
+  logic [TAKEN_BITS-1:0] taken_read;
+  logic                  taken_empty;
+  taken_t                oldest;
+
+  assign taken_empty = taken_write == taken_read;
+  assign oldest = taken[taken_read[TAKEN_BITS-2:0]];
+
+  always_ff @(posedge clk_core) begin
+    if (core_rst) begin
+      taken_write <= '0;
+      taken_read <= '0;
+    end else begin
+      if (head_take) begin
+        taken_write <= taken_write + 1'b1;
+      end
+      if (start) begin
+        taken_read <= taken_read + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (head_take) begin
+      taken[taken_write[TAKEN_BITS-2:0]] <= '{pointer: head_pointer, bytes: head_bytes, eop: head_eop,
+                                             low_byte: head_low_byte};
     end
   end
 
@@ -291,7 +385,7 @@ module rsi_ingress (
 
       if (start) begin
         fetch_active <= 1'b1;
-        read_pointer <= head_pointer + 1'b1;
+        read_pointer <= oldest.pointer + 1'b1;
         pair_valid <= 2'b01;
       end else if (fetch_load) begin
         if (!fetch_pad) begin
@@ -301,18 +395,19 @@ module rsi_ingress (
       end else if (fetch_end) begin
         fetch_active <= 1'b0;
       end else if (!fetch_active) begin
-        // Drop the tail of a cut DTU, stray words and dropped DTUs
-        read_pointer <= scan_pointer;
+        // Drop the tail of a cut DTU, stray words and dropped DTUs, but
+        // keep every word of a taken head
+        read_pointer <= taken_empty ? scan_pointer : oldest.pointer;
       end
     end
   end
 
   always_ff @(posedge clk_core) begin
     if (start) begin
-      fetch_left <= head_bytes - 10'd2;
-      source_done <= head_eop;
+      fetch_left <= oldest.bytes - 10'd2;
+      source_done <= oldest.eop;
       padded <= 1'b0;
-      pair_low <= head_low_byte;
+      pair_low <= oldest.low_byte;
     end else if (fetch_load) begin
       fetch_left <= fetch_left == 10'd1 ? 10'd0 : fetch_left - 10'd2;
       source_done <= fetch_pad || read_eop;
@@ -331,19 +426,37 @@ module rsi_ingress (
   end
 
   // Framing errors: dropped, padded and cut DTUs
+  // The count crosses to clk_ring as a Gray code, so it steps by one at a
+  // time. A drop and a fetch error in one cycle hold the second event for
+  // the next cycle, which never has an event of its own.
+  logic [1:0] framing_events;
+  logic       framing_held;
+
+  assign framing_events = 2'(head_drop) + 2'(fetch_error) + 2'(framing_held);
+
   always_ff @(posedge clk_core) begin
     if (core_rst) begin
       count_framing <= '0;
+      framing_held <= 1'b0;
     end else begin
-      count_framing <= count_framing + 8'(head_drop) + 8'(fetch_error);
+      count_framing <= count_framing + 8'(framing_events != 2'd0);
+      framing_held <= framing_events > 2'd1;
     end
   end
 
-  // Check that a start meets an empty byte path
+  // Check the start, the taken heads and the pointer order
   always_ff @(posedge clk_core) begin
-    if (reset_seen && !core_rst && start) begin
-      assert (head_state == HEAD);
-      assert (!fetch_active && pair_valid == 2'b00 && message_space);
+    if (reset_seen && !core_rst) begin
+      if (start) begin
+        assert (!taken_empty);
+        assert (!fetch_active && pair_valid == 2'b00 && message_space);
+      end
+      if (head_take) begin
+        assert (head_valid);
+        assert (start || taken_write != {~taken_read[TAKEN_BITS-1], taken_read[TAKEN_BITS-2:0]});
+      end
+      assert (!(framing_held && (head_drop || fetch_error)));
+      assert (pointer_t'(scan_pointer - read_pointer) <= pointer_t'(DEPTH));
     end
   end
 

@@ -138,13 +138,16 @@ module rsi_top (
   );
 
   // Framer port and message bytes
-  logic       head_valid;
-  logic [3:0] head_line;
-  logic       start;
-  logic [7:0] start_sid;
-  logic       msg_valid;
-  logic [7:0] msg_byte;
-  logic       msg_ready;
+  logic             head_valid;
+  logic [3:0]       head_line;
+  logic             head_first;
+  logic             head_take;
+  logic [LINES-1:0] lines_reached;
+  logic             start;
+  logic [7:0]       start_sid;
+  logic             msg_valid;
+  logic [7:0]       msg_byte;
+  logic             msg_ready;
 
   rsi_ingress u_ingress (
     .clk_core(clk_core_root),
@@ -164,6 +167,9 @@ module rsi_top (
     .cfg_q(cfg_q),
     .head_valid(head_valid),
     .head_line(head_line),
+    .head_first(head_first),
+    .head_take(head_take),
+    .lines_reached(lines_reached),
     .start(start),
     .start_sid(start_sid),
     .msg_valid(msg_valid),
@@ -186,6 +192,8 @@ module rsi_top (
   logic [3:0]        grant_line;
   logic [7:0]        grant_sid;
   logic [4:0]        grant_words;
+  logic              grant_first;
+  logic [LINES-1:0]  lines_waiting;
   logic              replay_valid;
   logic [3:0]        replay_line;
   logic [4:0]        replay_words;
@@ -196,12 +204,14 @@ module rsi_top (
     .clk_core(clk_core_root),
     .core_rst(core_rst),
     .div2_tick(div2_tick),
-    .line_active(line_active),
     .cfg_n(cfg_n),
     .cfg_r(cfg_r),
     .cfg_q(cfg_q),
     .head_valid(head_valid),
     .head_line(head_line),
+    .head_first(head_first),
+    .head_take(head_take),
+    .lines_waiting(lines_waiting),
     .start(start),
     .start_sid(start_sid),
     .enc_start(enc_start),
@@ -217,6 +227,7 @@ module rsi_top (
     .grant_line(grant_line),
     .grant_sid(grant_sid),
     .grant_words(grant_words),
+    .grant_first(grant_first),
     .replay_valid(replay_valid),
     .replay_line(replay_line),
     .replay_words(replay_words),
@@ -301,13 +312,14 @@ module rsi_top (
   );
 
   // Retransmission queue controller
-  logic       send_valid;
-  logic [6:0] send_slot;
-  logic [3:0] send_line;
-  logic [4:0] send_words;
-  logic       sent_valid;
-  logic [6:0] sent_slot;
-  logic [3:0] sent_line;
+  logic [LINES-1:0] queue_drained;
+  logic             send_valid;
+  logic [6:0]       send_slot;
+  logic [3:0]       send_line;
+  logic [4:0]       send_words;
+  logic             sent_valid;
+  logic [6:0]       sent_slot;
+  logic [3:0]       sent_line;
 
   rsi_queue_ctrl u_queue (
     .clk_div2(clk_div2),
@@ -320,6 +332,7 @@ module rsi_top (
     .grant_line(grant_line),
     .grant_sid(grant_sid),
     .grant_words(grant_words),
+    .grant_first(grant_first),
     .replay_valid(replay_valid),
     .replay_line(replay_line),
     .replay_words(replay_words),
@@ -338,9 +351,15 @@ module rsi_top (
     .rrc_msg_line(rrc_msg_line),
     .rrc_msg_sid(rrc_msg_sid),
     .rrc_msg_pop(rrc_msg_pop),
-    .line_drained(line_drained),
+    .line_drained(queue_drained),
     .count_unmatched(count_unmatched)
   );
+
+  // Drained status of the top
+  // A DTU reached by the ingress is granted even after its line is
+  // disabled, so the line is not drained until the queue controller holds
+  // its grant. The ring node registers this before its synchronizer.
+  assign line_drained = queue_drained & ~lines_reached & ~lines_waiting;
 
   // Transmit engine, queue banks and partition buses
   logic [BANKS-1:0]         bank_ce;

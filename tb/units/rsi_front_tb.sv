@@ -48,6 +48,10 @@ module rsi_front_tb;
   logic [LINES-1:0][4:0]   cfg_q;
   logic                    head_valid;
   logic [3:0]              head_line;
+  logic                    head_first;
+  logic                    head_take;
+  logic [LINES-1:0]        lines_reached;
+  logic [LINES-1:0]        lines_waiting;
   logic                    start;
   logic [7:0]              start_sid;
   logic                    msg_valid;
@@ -67,6 +71,7 @@ module rsi_front_tb;
   logic [3:0]              grant_line;
   logic [7:0]              grant_sid;
   logic [4:0]              grant_words;
+  logic                    grant_first;
   logic                    replay_valid = 1'b0;
   logic [3:0]              replay_line = '0;
   logic [4:0]              replay_words = '0;
@@ -96,6 +101,9 @@ module rsi_front_tb;
     .cfg_q(cfg_q),
     .head_valid(head_valid),
     .head_line(head_line),
+    .head_first(head_first),
+    .head_take(head_take),
+    .lines_reached(lines_reached),
     .start(start),
     .start_sid(start_sid),
     .msg_valid(msg_valid),
@@ -108,12 +116,14 @@ module rsi_front_tb;
     .clk_core(clk_core),
     .core_rst(core_rst),
     .div2_tick(div2_tick),
-    .line_active(line_active),
     .cfg_n(cfg_n),
     .cfg_r(cfg_r),
     .cfg_q(cfg_q),
     .head_valid(head_valid),
     .head_line(head_line),
+    .head_first(head_first),
+    .head_take(head_take),
+    .lines_waiting(lines_waiting),
     .start(start),
     .start_sid(start_sid),
     .enc_start(enc_start),
@@ -129,6 +139,7 @@ module rsi_front_tb;
     .grant_line(grant_line),
     .grant_sid(grant_sid),
     .grant_words(grant_words),
+    .grant_first(grant_first),
     .replay_valid(replay_valid),
     .replay_line(replay_line),
     .replay_words(replay_words),
@@ -216,6 +227,7 @@ module rsi_front_tb;
   int line_r[LINES];
   int line_q[LINES];
   int next_sid[LINES];
+  bit line_fresh[LINES];
 
   always_comb begin
     for (int line = 0; line < LINES; line++) begin
@@ -228,13 +240,23 @@ module rsi_front_tb;
   function automatic bit shape_ok(int line);
     int words;
     words = line_q[line] * ((line_n[line] + 31) / 32);
-    return line_r[line] <= 16 && line_n[line] >= line_r[line] + 2 && words <= 16 && words <= STAGE_DEPTH;
+    return line_r[line] <= 16 && line_n[line] >= line_r[line] + 2 && line_q[line] * line_n[line] >= 12
+           && words <= 16 && words <= STAGE_DEPTH;
   endfunction
 
   task automatic set_line(int line, int n, int r, int q);
     line_n[line] = n;
     line_r[line] = r;
     line_q[line] = q;
+  endtask
+
+  // Disable a line for a few cycles; its SIDs start again at 1
+  task automatic restart_line(int line);
+    line_active[line] = 1'b0;
+    repeat (4) @(negedge clk_core);
+    line_active[line] = 1'b1;
+    next_sid[line] = 1;
+    line_fresh[line] = 1'b1;
   endtask
 
   // Framer word list and the expected results
@@ -248,8 +270,10 @@ module rsi_front_tb;
   int expect_line[MAX_DTUS];
   int expect_sid[MAX_DTUS];
   int expect_words[MAX_DTUS];
+  bit expect_first[MAX_DTUS];
   int expect_dtus = 0;
   int expect_framing = 0;
+  bit expect_drop = 1'b0;
 
   byte unsigned coded_byte[MAX_CODED];
   bit           coded_cw_last[MAX_CODED];
@@ -282,7 +306,7 @@ module rsi_front_tb;
       word_count++;
     end
 
-    if (!line_active[line] || !shape_ok(line)) begin
+    if (!line_active[line] || !shape_ok(line) || expect_drop) begin
       expect_framing++;
       return;
     end
@@ -297,7 +321,9 @@ module rsi_front_tb;
     expect_line[expect_dtus] = line;
     expect_sid[expect_dtus] = next_sid[line];
     expect_words[expect_dtus] = line_q[line] * ((line_n[line] + 31) / 32);
+    expect_first[expect_dtus] = line_fresh[line];
     next_sid[line] = next_sid[line] == 255 ? 1 : next_sid[line] + 1;
+    line_fresh[line] = 1'b0;
 
     message = new[k];
     for (int codeword_index = 0; codeword_index < line_q[line]; codeword_index++) begin
@@ -384,10 +410,11 @@ module rsi_front_tb;
         fail($sformatf("unexpected grant of line %0d", grant_line));
       end else if (int'(grant_line) != expect_line[grants_seen]
                    || int'(grant_sid) != expect_sid[grants_seen]
-                   || int'(grant_words) != expect_words[grants_seen]) begin
-        fail($sformatf("grant %0d: line %0d sid %0d words %0d, expected %0d %0d %0d", grants_seen,
-                       grant_line, grant_sid, grant_words, expect_line[grants_seen],
-                       expect_sid[grants_seen], expect_words[grants_seen]));
+                   || int'(grant_words) != expect_words[grants_seen]
+                   || grant_first != expect_first[grants_seen]) begin
+        fail($sformatf("grant %0d: line %0d sid %0d words %0d first %0b, expected %0d %0d %0d %0b", grants_seen,
+                       grant_line, grant_sid, grant_words, grant_first, expect_line[grants_seen],
+                       expect_sid[grants_seen], expect_words[grants_seen], expect_first[grants_seen]));
       end
       grant_slot[grants_seen] = int'(free_slot);
       grant_cycle[grants_seen] = cycle;
@@ -429,7 +456,7 @@ module rsi_front_tb;
   logic [15:0] queue_side;
   logic [15:0] queue_side_before;
 
-  assign queue_side = {grant_valid, grant_line, grant_sid[3:0], grant_words, replay_ack, 1'b0};
+  assign queue_side = {grant_valid, grant_line, grant_sid[3:0], grant_words, replay_ack, grant_first};
 
   always @(negedge clk_core) begin
     if (!core_rst && queue_side != queue_side_before && !last_edge_div2) begin
@@ -495,6 +522,69 @@ module rsi_front_tb;
     end
   end
 
+  // Reached DTUs count against drained: every DTU from the head of the
+  // ingress until the clk_div2 edge that takes its grant must show its line
+  // in lines_reached or lines_waiting. A line shown for long must have a DTU
+  // that is still to be granted.
+  int heads_taken = 0;
+  int shown_cycles[LINES];
+
+  always @(posedge clk_core) begin
+    if (!core_rst && head_valid && head_take) begin
+      heads_taken <= heads_taken + 1;
+    end
+  end
+
+  always @(negedge clk_core) begin
+    logic [LINES-1:0] pending;
+    logic [LINES-1:0] owed;
+    logic [LINES-1:0] shown;
+    pending = '0;
+    owed = '0;
+    shown = lines_reached | lines_waiting;
+    if (!core_rst && head_valid) begin
+      if (heads_taken >= expect_dtus || int'(head_line) != expect_line[heads_taken]) begin
+        fail($sformatf("head of line %0d at the ingress, expected DTU %0d", head_line, heads_taken));
+      end
+    end
+    for (int i = grants_seen; i < expect_dtus; i++) begin
+      owed[expect_line[i]] = 1'b1;
+      if (i < heads_taken + int'(head_valid)) begin
+        pending[expect_line[i]] = 1'b1;
+      end
+    end
+    for (int line = 0; line < LINES; line++) begin
+      shown_cycles[line] = shown[line] ? shown_cycles[line] + 1 : 0;
+      if (!core_rst && pending[line] && !shown[line]) begin
+        fail($sformatf("line %0d has a reached DTU but shows none", line));
+      end
+      if (!core_rst && shown_cycles[line] > 8 && !owed[line]) begin
+        fail($sformatf("line %0d shows a reached DTU but has none to grant", line));
+      end
+    end
+  end
+
+  // The framing count crosses as a Gray code, so it steps by at most one
+  logic [7:0] framing_before = '0;
+  logic       reset_before = 1'b1;
+
+  always @(negedge clk_core) begin
+    if (!core_rst && !reset_before && 8'(count_framing - framing_before) > 8'd1) begin
+      fail($sformatf("count_framing stepped from %0d to %0d", framing_before, count_framing));
+    end
+    framing_before <= count_framing;
+    reset_before <= core_rst;
+  end
+
+  // Start cycles of the encoder, for the spacing runs
+  longint start_cycles[$];
+
+  always @(posedge clk_core) begin
+    if (!core_rst && enc_start) begin
+      start_cycles.push_back(cycle);
+    end
+  end
+
   // Coded byte scoreboard
   int     run_first = 0;
   int     run_bubbles = 0;
@@ -553,7 +643,17 @@ module rsi_front_tb;
     run_bubbles = 0;
   endtask
 
+  // Both framing events in one cycle, to show that the case was reached
+  int framing_pairs = 0;
+
+  always @(posedge clk_core) begin
+    if (!core_rst && u_ingress.head_drop && u_ingress.fetch_error) begin
+      framing_pairs++;
+    end
+  end
+
   // Tests
+  int spacing_n[5] = '{12, 13, 14, 16, 20};
   int run_bytes = 0;
   int run_changes;
   int throughput_x10;
@@ -572,6 +672,7 @@ module rsi_front_tb;
     for (int line = 0; line < LINES; line++) begin
       set_line(line, 255, 16, 1);
       next_sid[line] = 1;
+      line_fresh[line] = 1'b1;
     end
     for (int group = 0; group < GROUPS; group++) begin
       returns_enabled[group] = 1'b1;
@@ -588,11 +689,11 @@ module rsi_front_tb;
     ports_open = 1'b1;
     line_active = '1;
 
-    // Framing rules on line 5: N = 10, R = 4, K = 6 (three words)
+    // Framing rules on line 5: N = 12, R = 6, K = 6 (three words)
     $display("front: framing rules");
     framer_gap_percent = 20;
-    set_line(5, 10, 4, 1);
-    set_line(9, 9, 4, 1);
+    set_line(5, 12, 6, 1);
+    set_line(9, 13, 8, 1);
     set_line(6, 255, 16, 16);
     line_active[7] = 1'b0;
     add_good_dtu(5);
@@ -617,15 +718,12 @@ module rsi_front_tb;
     // SID wrap: 260 short DTUs on line 2, then restart after a disable
     $display("front: SID wrap");
     framer_gap_percent = 0;
-    set_line(2, 4, 2, 1);
+    set_line(2, 12, 10, 1);
     for (int i = 0; i < 260; i++) begin
       add_good_dtu(2);
     end
     wait_idle(40000);
-    line_active[2] = 1'b0;
-    next_sid[2] = 1;
-    repeat (4) @(negedge clk_core);
-    line_active[2] = 1'b1;
+    restart_line(2);
     add_good_dtu(2);
     add_good_dtu(2);
     wait_idle(2000);
@@ -709,6 +807,88 @@ module rsi_front_tb;
       fail("new DTU granted before the replay took its credit");
     end
 
+    // Disable while DTUs wait: the two reached DTUs are granted with the
+    // old SIDs, the third is dropped
+    $display("front: disable while DTUs wait");
+    set_line(12, 12, 4, 1);
+    restart_line(12);
+    add_good_dtu(12);
+    add_good_dtu(12);
+    add_good_dtu(12);
+    wait_idle(2000);
+    slots_enabled = 1'b0;
+    repeat (8) @(negedge clk_core);
+    add_good_dtu(12);
+    add_good_dtu(12);
+    expect_drop = 1'b1;
+    add_good_dtu(12);
+    expect_drop = 1'b0;
+    repeat (100) @(negedge clk_core);
+    if (!head_valid || head_line != 4'd12) begin
+      fail("second DTU of line 12 not at the ingress head");
+    end
+    line_active[12] = 1'b0;
+    repeat (100) @(negedge clk_core);
+    if (grants_seen != expect_dtus - 2) begin
+      fail("grant without a free slot");
+    end
+    slots_enabled = 1'b1;
+    wait_idle(2000);
+    $display("front: line 12 granted SID %0d last while disabled", grant_sid);
+
+    // Disable and enable again while DTUs wait: the reached DTUs keep the
+    // old sequence, the next DTU starts the new one
+    $display("front: disable and enable again while DTUs wait");
+    restart_line(12);
+    add_good_dtu(12);
+    add_good_dtu(12);
+    wait_idle(2000);
+    slots_enabled = 1'b0;
+    repeat (8) @(negedge clk_core);
+    add_good_dtu(12);
+    add_good_dtu(12);
+    repeat (100) @(negedge clk_core);
+    restart_line(12);
+    add_good_dtu(12);
+    add_good_dtu(12);
+    repeat (100) @(negedge clk_core);
+    if (grants_seen != expect_dtus - 4) begin
+      fail("grant without a free slot");
+    end
+    slots_enabled = 1'b1;
+    wait_idle(2000);
+
+    // Ring reset while DTUs wait: every line falls at once
+    $display("front: ring reset while DTUs wait");
+    for (int line = 4; line < 8; line++) begin
+      set_line(line, 12, 4, 1);
+    end
+    slots_enabled = 1'b0;
+    repeat (8) @(negedge clk_core);
+    add_good_dtu(4);
+    add_good_dtu(5);
+    expect_drop = 1'b1;
+    add_good_dtu(6);
+    add_good_dtu(7);
+    expect_drop = 1'b0;
+    repeat (100) @(negedge clk_core);
+    line_active = '0;
+    repeat (100) @(negedge clk_core);
+    slots_enabled = 1'b1;
+    wait_idle(2000);
+    if ((lines_reached | lines_waiting) != '0) begin
+      fail("lines still show reached DTUs after their grants");
+    end
+    line_active = '1;
+    for (int line = 0; line < LINES; line++) begin
+      next_sid[line] = 1;
+      line_fresh[line] = 1'b1;
+    end
+    for (int line = 4; line < 8; line++) begin
+      add_good_dtu(line);
+    end
+    wait_idle(2000);
+
     // Throughput: 16 lines in turn, N up to 255, Q = 1 and 2
     framer_gap_percent = 0;
     return_delay = 300;
@@ -745,6 +925,84 @@ module rsi_front_tb;
       end
     end
 
+    // Start spacing of short DTUs with credit and slots always there
+    return_delay = 40;
+    foreach (spacing_n[shape]) begin
+      for (int mode = 0; mode < 3; mode++) begin
+        int n;
+        bit alternate;
+        longint widest;
+        int limit;
+        n = spacing_n[shape];
+        alternate = mode == 1;
+        if (mode == 2 && n != 12) begin
+          continue;
+        end
+        set_line(0, n, 2, 1);
+        set_line(1, n, 2, 1);
+        set_line(3, n, 2, 1);
+        start_cycles.delete();
+        for (int i = 0; i < 40; i++) begin
+          if (mode == 2) begin
+            add_dtu(i % 2, 1, 0);
+          end else begin
+            add_good_dtu(alternate ? i % 2 : 3);
+          end
+        end
+        wait_idle(4000);
+        widest = 0;
+        for (int i = 4; i < start_cycles.size(); i++) begin
+          if (start_cycles[i] - start_cycles[i-1] > widest) begin
+            widest = start_cycles[i] - start_cycles[i-1];
+          end
+        end
+        limit = n + (mode == 0 ? 0 : 1);
+        $display("front: start spacing N %0d, %s: at most %0d cycles over %0d starts, limit %0d", n,
+                 mode == 0 ? "one line" : mode == 1 ? "alternating lines" : "one word each, alternating",
+                 widest, start_cycles.size() - 4, limit);
+        if (start_cycles.size() != 40 || widest > limit) begin
+          fail($sformatf("start spacing %0d above %0d for N %0d", widest, limit, n));
+        end
+      end
+    end
+
+    // A padded DTU ends its fetch while the next DTUs are dropped, so both
+    // framing events can fall in one cycle for some N
+    $display("front: framing events in one cycle");
+    framing_pairs = 0;
+    line_active[11] = 1'b0;
+    for (int n = 12; n < 32; n++) begin
+      set_line(10, n, 2, 1);
+      add_dtu(10, 1, 0);
+      for (int i = 0; i < 10; i++) begin
+        add_dtu(11, 1, 0);
+      end
+      wait_idle(2000);
+    end
+    line_active[11] = 1'b1;
+    next_sid[11] = 1;
+    line_fresh[11] = 1'b1;
+    $display("front: %0d cycles with both framing events, count %0d", framing_pairs, count_framing);
+    if (framing_pairs == 0) begin
+      fail("no cycle had both framing events");
+    end
+
+    // DTUs under 12 bytes are dropped and counted
+    $display("front: DTUs under 12 bytes");
+    set_line(10, 11, 2, 1);
+    set_line(11, 12, 2, 1);
+    set_line(12, 6, 2, 2);
+    set_line(13, 3, 1, 3);
+    set_line(14, 4, 2, 3);
+    set_line(15, 5, 3, 2);
+    for (int i = 0; i < 2; i++) begin
+      for (int line = 10; line < 16; line++) begin
+        add_good_dtu(line);
+      end
+    end
+    wait_idle(4000);
+    $display("front: %0d DTUs granted, %0d framing errors counted", grants_seen, count_framing);
+
     // Core reset in mid-traffic, then traffic again
     $display("front: core reset in mid-traffic");
     for (int line = 0; line < LINES; line++) begin
@@ -758,9 +1016,11 @@ module rsi_front_tb;
     word_index = word_count;
     coded_checked = coded_count;
     grants_seen = expect_dtus;
+    heads_taken = expect_dtus;
     expect_framing = 0;
     for (int line = 0; line < LINES; line++) begin
       next_sid[line] = 1;
+      line_fresh[line] = 1'b1;
     end
     for (int group = 0; group < GROUPS; group++) begin
       return_due[group].delete();
