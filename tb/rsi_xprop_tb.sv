@@ -536,7 +536,7 @@ module rsi_xprop_tb;
       node = PARTITION_LEVEL ? 0 : 1 + line % 4;
       base = PARTITION_LEVEL ? 8 * line : 8 * (line / 4);
       if (line == 0) begin
-        ring_write(node, base + 1, 8);
+        ring_write(node, base + 1, 12);
         ring_write(node, base + 3, 2);
       end
       if (line == 1) begin
@@ -546,7 +546,7 @@ module rsi_xprop_tb;
       ring_write(node, base, 1);
     end
     if (!PARTITION_LEVEL) begin
-      ring_write(0, 1, 8);
+      ring_write(0, 1, 12);
       ring_write(0, 2, 2);
       for (int line = 0; line < 4; line++) ring_write(0, 8 * line, 1);
     end
@@ -590,11 +590,11 @@ module rsi_xprop_tb;
     enable_lines();
     clear_map_words();
     if (PARTITION_LEVEL) begin
-      queue_bus_dtu(0, 8, 16);
+      queue_bus_dtu(0, 12, 16);
       queue_bus_dtu(1, 255, 64);
       wait_bus(9, "credits returned");
     end else begin
-      framer_dtu(0, 6, 16);
+      framer_dtu(0, 10, 16);
       framer_dtu(1, 239, 64);
       wait_bus(36, "queue bus beats");
       check(framer_sent == framer_count, $sformatf("framer took %0d of %0d words", framer_sent, framer_count));
