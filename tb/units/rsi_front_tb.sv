@@ -250,7 +250,7 @@ module rsi_front_tb;
     line_q[line] = q;
   endtask
 
-  // Disable a line for a few cycles; its SIDs start again at 1
+  // Disable a line for a few cycles, which restarts its SIDs at 1
   task automatic restart_line(int line);
     line_active[line] = 1'b0;
     repeat (4) @(negedge clk_core);
@@ -522,10 +522,10 @@ module rsi_front_tb;
     end
   end
 
-  // Reached DTUs count against drained: every DTU from the head of the
-  // ingress until the clk_div2 edge that takes its grant must show its line
-  // in lines_reached or lines_waiting. A line shown for long must have a DTU
-  // that is still to be granted.
+  // Check the reached lines that hold drained low
+  // Every DTU from the head of the ingress until the clk_div2 edge that takes
+  // its grant must show its line in lines_reached or lines_waiting, and a line
+  // shown for long must have a DTU that is still to be granted.
   int heads_taken = 0;
   int shown_cycles[LINES];
 
@@ -807,8 +807,8 @@ module rsi_front_tb;
       fail("new DTU granted before the replay took its credit");
     end
 
-    // Disable while DTUs wait: the two reached DTUs are granted with the
-    // old SIDs, the third is dropped
+    // Disable while DTUs wait
+    // The two reached DTUs are still granted with their SIDs, the third is dropped.
     $display("front: disable while DTUs wait");
     set_line(12, 12, 4, 1);
     restart_line(12);
@@ -836,8 +836,8 @@ module rsi_front_tb;
     wait_idle(2000);
     $display("front: line 12 granted SID %0d last while disabled", grant_sid);
 
-    // Disable and enable again while DTUs wait: the reached DTUs keep the
-    // old sequence, the next DTU starts the new one
+    // Disable and enable again while DTUs wait
+    // The reached DTUs keep the old SID sequence, and the next DTU starts a new one.
     $display("front: disable and enable again while DTUs wait");
     restart_line(12);
     add_good_dtu(12);
@@ -858,7 +858,7 @@ module rsi_front_tb;
     slots_enabled = 1'b1;
     wait_idle(2000);
 
-    // Ring reset while DTUs wait: every line falls at once
+    // Ring reset while DTUs wait, so every line falls at once
     $display("front: ring reset while DTUs wait");
     for (int line = 4; line < 8; line++) begin
       set_line(line, 12, 4, 1);
