@@ -125,13 +125,14 @@ set_false_path -hold -from [get_clocks clk_ring] -to $core_clocks
 set_false_path -hold -from $core_clocks -to [get_clocks clk_ring]
 
 # Gray-coded counters to clk_ring
+# These name cells, so they take precedence over the 2000 ps bound above.
 set count_sync [get_cells {u_ring.g_top.u_count_sync.stage1_q*}]
-# framing_gray changes at most once per clk_core period, so its bits must
-# reach the synchronizer within 800 ps of each other, or a read could mix two
-# counts. The remaining 200 ps are left for clock skew.
+# framing_gray can change in every clk_core period, so each of its bits must
+# reach the synchronizer within 800 ps, or one clk_ring edge could sample bits
+# of two counts. That leaves 200 ps of the period for clock skew.
 set_max_delay 800 -ignore_clock_latency -from [get_cells {u_ring.g_top.framing_gray*}] -to $count_sync
-# unmatched_gray changes at most once per clk_div2 period, so the bound is
-# 1600 ps, with 400 ps left for clock skew.
+# unmatched_gray can change in every clk_div2 period, so its bound is 1600 ps
+# and leaves 400 ps for clock skew.
 set_max_delay 1600 -ignore_clock_latency -from [get_cells {u_ring.g_top.unmatched_gray*}] -to $count_sync
 
 # Scan outputs
