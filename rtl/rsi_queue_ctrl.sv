@@ -16,6 +16,7 @@ module rsi_queue_ctrl
   input  logic [3:0]               grant_line,
   input  logic [7:0]               grant_sid,
   input  logic [4:0]               grant_words,
+  input  logic                     grant_first,
 
   output logic                     replay_valid,
   output logic [3:0]               replay_line,
@@ -45,7 +46,7 @@ module rsi_queue_ctrl
   localparam int OWNED_BITS = $clog2(MAX_WINDOW + STAGE_DEPTH + 2);
   localparam int SENT_DEPTH = 4;
   localparam int SENT_BITS = $clog2(SENT_DEPTH);
-  localparam int WRITTEN_DEPTH = 2;
+  localparam int WRITTEN_DEPTH = 4;
   localparam int WRITTEN_BITS = $clog2(WRITTEN_DEPTH);
 
   typedef logic [6:0] slot_t;
@@ -58,10 +59,10 @@ module rsi_queue_ctrl
 
   typedef enum logic [2:0] {
     EVENT_SENT,
+    EVENT_RRC,
     EVENT_CREDIT,
     EVENT_GRANT,
     EVENT_WRITTEN,
-    EVENT_RRC,
     EVENT_RELEASE,
     EVENT_COMMIT
   } event_t;
@@ -71,6 +72,13 @@ module rsi_queue_ctrl
     logic [8:0] sum;
     sum = {1'b0, sid} + 9'(step);
     return sum[8] ? sum[7:0] + 8'd1 : sum[7:0];
+  endfunction
+
+  // Position of a SID behind the oldest SID of a window
+  function automatic logic [7:0] sid_position(input logic [7:0] sid, input logic [7:0] oldest_sid);
+    logic [7:0] distance;
+    distance = sid - oldest_sid;
+    return sid < oldest_sid ? distance - 8'd1 : distance;
   endfunction
 
   // Lowest set bit. The searches are built as trees of 4-bit groups,
@@ -143,6 +151,7 @@ module rsi_queue_ctrl
   line_t grant_line_q;
   logic [7:0] grant_sid_q;
   logic [4:0] grant_words_q;
+  logic grant_first_q;
   slot_t grant_slot_q;
   logic credit_pending;
   slot_t replay_slot;
@@ -187,6 +196,7 @@ module rsi_queue_ctrl
   line_t release_line;
   line_t commit_line;
   logic commit_free;
+  logic restart;
 
   always_comb begin
     for (int line = 0; line < LINES; line++) begin
@@ -196,7 +206,10 @@ module rsi_queue_ctrl
     end
   end
 
-  assign release_line = lowest_16(release_want);
+  // A first grant of an activation waits while its line's window still
+  // holds entries of the last activation, and releases them one per event.
+  assign restart = grant_first_q && win_count[grant_line_q] != '0;
+  assign release_line = grant_pending ? grant_line_q : lowest_16(release_want);
 
   // Take commits in turn from the line after the last one
   assign commit_upper = commit_want & commit_after;
@@ -219,19 +232,21 @@ module rsi_queue_ctrl
   assign sent_index = sent_head[SENT_BITS-1:0];
   assign written_index = written_head[WRITTEN_BITS-1:0];
 
+  // A waiting grant also holds back written events, since the next one
+  // may be for its slot.
   always_comb begin
     pick_valid = 1'b1;
     pick_event = EVENT_COMMIT;
     if (sent_pending) begin
       pick_event = EVENT_SENT;
+    end else if (rrc_msg_valid) begin
+      pick_event = EVENT_RRC;
     end else if (credit_pending) begin
       pick_event = EVENT_CREDIT;
     end else if (grant_pending) begin
-      pick_event = EVENT_GRANT;
+      pick_event = restart ? EVENT_RELEASE : EVENT_GRANT;
     end else if (written_pending) begin
       pick_event = EVENT_WRITTEN;
-    end else if (rrc_msg_valid) begin
-      pick_event = EVENT_RRC;
     end else if (release_want != '0) begin
       pick_event = EVENT_RELEASE;
     end else begin
@@ -273,32 +288,22 @@ module rsi_queue_ctrl
     endcase
   end
 
-  // Stall on the write stage's line
+  // Stall releases and commits on the write stage's line. Their candidates
+  // come from the tables, which lag the write stage by one event. Every
+  // other event reads the write stage's new row instead.
   logic stall;
   logic take;
 
-  assign stall = ws_valid && ws_line == pick_line;
+  assign stall = ws_valid && ws_line == pick_line &&
+                 (pick_event == EVENT_RELEASE || pick_event == EVENT_COMMIT);
   assign take = pick_valid && !stall;
   assign rrc_msg_pop = take && pick_event == EVENT_RRC;
-
-  // Read the line
-  count_t read_count;
-  pos_t read_oldest;
-  mask_t read_live;
-  mask_t read_listed;
-
-  assign read_count = win_count[pick_line];
-  assign read_oldest = win_oldest[pick_line];
-  assign read_live = win_live[pick_line];
-  assign read_listed = win_listed[pick_line];
 
   // Position of the message's SID in its line's window, read straight from
   // the message's line to keep the event choice off this path
   count_t rrc_count;
   pos_t rrc_oldest;
   mask_t rrc_live;
-  logic [7:0] rrc_oldest_sid;
-  logic [7:0] rrc_distance;
   logic [7:0] rrc_pos;
   logic rrc_match;
   pos_t rrc_entry;
@@ -306,27 +311,9 @@ module rsi_queue_ctrl
   assign rrc_count = win_count[rrc_msg_line];
   assign rrc_oldest = win_oldest[rrc_msg_line];
   assign rrc_live = win_live[rrc_msg_line];
-  assign rrc_oldest_sid = win_sid[rrc_msg_line];
-  assign rrc_distance = rrc_msg_sid - rrc_oldest_sid;
-  assign rrc_pos = rrc_msg_sid < rrc_oldest_sid ? rrc_distance - 8'd1 : rrc_distance;
+  assign rrc_pos = sid_position(rrc_msg_sid, win_sid[rrc_msg_line]);
   assign rrc_match = rrc_msg_sid != '0 && rrc_pos < 8'(rrc_count) && rrc_live[rrc_pos[POS_BITS-1:0]];
   assign rrc_entry = rrc_oldest + rrc_pos[POS_BITS-1:0];
-
-  // Window entry of the event
-  pos_t commit_pos;
-  pos_t read_pos;
-  slot_t read_entry_slot;
-
-  assign commit_pos = lowest_16(read_listed);
-
-  always_comb begin
-    read_pos = '0;
-    if (pick_event == EVENT_RRC) begin
-      read_pos = rrc_pos[POS_BITS-1:0];
-    end else if (pick_event == EVENT_COMMIT) begin
-      read_pos = commit_pos;
-    end
-  end
 
   // Slot of the event's entry
   // Each line selects its own entry, for the event being chosen, and the
@@ -351,35 +338,6 @@ module rsi_queue_ctrl
     end
   end
 
-  assign read_entry_slot = line_slot[pick_line];
-
-  always_ff @(posedge clk_div2) begin
-    if (core_rst) begin
-      ws_valid <= 1'b0;
-    end else begin
-      ws_valid <= take;
-    end
-  end
-
-  always_ff @(posedge clk_div2) begin
-    ws_event <= pick_event;
-    ws_line <= pick_line;
-    ws_slot <= pick_event == EVENT_SENT || pick_event == EVENT_WRITTEN || pick_event == EVENT_CREDIT ?
-               pick_slot : read_entry_slot;
-    ws_pos <= read_pos;
-    ws_match <= rrc_match;
-    ws_nack <= rrc_msg_nack;
-    ws_age <= read_count >= count_t'(window[pick_line]);
-    ws_count <= read_count;
-    ws_oldest <= read_oldest;
-    ws_sid <= win_sid[pick_line];
-    ws_live <= read_live;
-    ws_listed <= read_listed;
-    ws_busy <= line_busy[pick_line];
-    ws_owned <= line_owned[pick_line];
-    ws_words <= line_words[pick_line];
-  end
-
   // ------------------------------------------------------------------
   // Write stage
 
@@ -388,12 +346,14 @@ module rsi_queue_ctrl
   logic flag_released;
   logic flag_committed;
   logic held;
+  logic unheld;
 
   assign flag_written = slot_written[ws_slot];
   assign flag_sent = slot_sent[ws_slot];
   assign flag_released = slot_released[ws_slot];
   assign flag_committed = slot_committed[ws_slot];
   assign held = ws_match && flag_written && flag_sent;
+  assign unheld = ws_event == EVENT_RRC && !(flag_written && flag_sent);
 
   // New slot flags
   logic slot_update;
@@ -439,11 +399,12 @@ module rsi_queue_ctrl
 
   assign freed = slot_update && next_released && next_written && next_sent && !next_committed;
 
-  // Entry removed from the window, and entries marked or unmarked
+  // Entry that the event removes. A message's entry is removed only if its
+  // slot is held, and the row is worked out as if it were, so that the
+  // slot flags choose between the new and the old row at the end.
   logic drop;
   mask_t drop_mask;
   mask_t live_dropped;
-  mask_t listed_marked;
 
   always_comb begin
     drop = 1'b0;
@@ -452,7 +413,7 @@ module rsi_queue_ctrl
         drop = ws_age;
       end
       EVENT_RRC: begin
-        drop = held && !ws_nack;
+        drop = ws_match && !ws_nack;
       end
       EVENT_RELEASE: begin
         drop = 1'b1;
@@ -465,16 +426,6 @@ module rsi_queue_ctrl
 
   assign drop_mask = drop ? mask_t'(1) << ws_pos : '0;
   assign live_dropped = ws_live & ~drop_mask;
-
-  always_comb begin
-    listed_marked = ws_listed & ~drop_mask;
-    if (ws_event == EVENT_RRC && held && ws_nack && !flag_committed) begin
-      listed_marked[ws_pos] = 1'b1;
-    end
-    if (ws_event == EVENT_COMMIT) begin
-      listed_marked[ws_pos] = 1'b0;
-    end
-  end
 
   // Window without its oldest entry, skipping the released entries behind
   // it. This is worked out from the registers alone and chosen late, so
@@ -511,31 +462,53 @@ module rsi_queue_ctrl
   assign trimmed_oldest = trim ? popped_oldest : ws_oldest;
   assign trimmed_sid = trim ? popped_sid : ws_sid;
   assign trimmed_live = trim ? popped_live : live_dropped;
-  assign trimmed_listed = trim ? popped_listed : listed_marked;
+  assign trimmed_listed = trim ? popped_listed : ws_listed & ~drop_mask;
 
   // Append a granted DTU at the tail. A grant drops only by ageing, so its
   // tail follows from the registers.
   logic append;
   pos_t tail_entry;
-  count_t next_count;
-  logic [7:0] next_sid;
-  mask_t next_live;
-  logic next_busy;
-  owned_t next_owned;
+  count_t moved_count;
+  logic [7:0] moved_sid;
+  mask_t moved_live;
 
   assign append = ws_event == EVENT_GRANT;
   assign tail_entry = ws_age && behind_empty ? ws_oldest : ws_oldest + ws_count[POS_BITS-1:0];
 
   always_comb begin
-    next_count = trimmed_count;
-    next_sid = trimmed_sid;
-    next_live = trimmed_live;
+    moved_count = trimmed_count;
+    moved_sid = trimmed_sid;
+    moved_live = trimmed_live;
     if (append) begin
-      next_count = trimmed_count + count_t'(1);
-      next_live[trimmed_count[POS_BITS-1:0]] = 1'b1;
+      moved_count = trimmed_count + count_t'(1);
+      moved_live[trimmed_count[POS_BITS-1:0]] = 1'b1;
       if (trimmed_count == '0) begin
-        next_sid = grant_sid_q;
+        moved_sid = grant_sid_q;
       end
+    end
+  end
+
+  // New row: the message of a slot that is not held leaves it as it was
+  count_t next_count;
+  pos_t next_oldest;
+  logic [7:0] next_sid;
+  mask_t next_live;
+  mask_t next_listed;
+  logic next_busy;
+  owned_t next_owned;
+
+  assign next_count = unheld ? ws_count : moved_count;
+  assign next_oldest = unheld ? ws_oldest : trimmed_oldest;
+  assign next_sid = unheld ? ws_sid : moved_sid;
+  assign next_live = unheld ? ws_live : moved_live;
+
+  always_comb begin
+    next_listed = unheld ? ws_listed : trimmed_listed;
+    if (ws_event == EVENT_RRC && held && ws_nack && !flag_committed) begin
+      next_listed[ws_pos] = 1'b1;
+    end
+    if (ws_event == EVENT_COMMIT) begin
+      next_listed[ws_pos] = 1'b0;
     end
   end
 
@@ -551,12 +524,100 @@ module rsi_queue_ctrl
 
   assign next_owned = ws_owned + owned_t'(append) - owned_t'(freed);
 
-  // Free slots and the offered slot
+  // Free slots and the offered slot. The slot of an open grant is still
+  // free until its append, so it is kept out of the offer.
   logic [SLOTS-1:0] free_bits;
+  logic [SLOTS-1:0] offer_bits;
   slot_t free_lowest;
 
   assign free_bits = slot_written & slot_sent & slot_released & ~slot_committed;
-  assign free_lowest = lowest_128(free_bits);
+  assign offer_bits = free_bits & ~(grant_open ? SLOTS'(1) << grant_slot_q : '0);
+  assign free_lowest = lowest_128(offer_bits);
+
+  // ------------------------------------------------------------------
+  // Forwarding into the read stage
+
+  // The write stage's line is read from its new row. Its table row still
+  // holds the write stage's registers, which is also the new row of a
+  // message whose slot is not held, so the shape of the row (count, oldest,
+  // SID, live entries and slots) is forwarded from the row worked out on
+  // registers alone, and the slot flags only choose it at the end.
+  logic forward;
+  logic row_forward;
+
+  assign forward = ws_valid && ws_line == pick_line;
+  assign row_forward = forward && !unheld;
+
+  // Slot of an entry of the new row
+  slot_t moved_row [MAX_WINDOW];
+
+  always_comb begin
+    for (int entry = 0; entry < MAX_WINDOW; entry++) begin
+      moved_row[entry] = append && pos_t'(entry) == tail_entry ? grant_slot_q : win_slot[ws_line][entry];
+    end
+  end
+
+  // Message's entry in the new row
+  logic [7:0] moved_rrc_pos;
+  logic moved_rrc_match;
+  pos_t moved_rrc_entry;
+  logic rrc_forward;
+
+  assign moved_rrc_pos = sid_position(rrc_msg_sid, moved_sid);
+  assign moved_rrc_match = rrc_msg_sid != '0 && moved_rrc_pos < 8'(moved_count) &&
+                           moved_live[moved_rrc_pos[POS_BITS-1:0]];
+  assign moved_rrc_entry = trimmed_oldest + moved_rrc_pos[POS_BITS-1:0];
+  assign rrc_forward = ws_valid && ws_line == rrc_msg_line && !unheld;
+
+  // Window entry of the event
+  logic age_table;
+  logic age_forward;
+  slot_t forward_slot;
+  slot_t read_entry_slot;
+  pos_t read_pos;
+  logic read_match;
+
+  assign age_table = win_count[pick_line] >= count_t'(window[pick_line]);
+  assign age_forward = moved_count >= count_t'(window[ws_line]);
+  assign forward_slot = pick_event == EVENT_RRC ? moved_row[moved_rrc_entry] : moved_row[trimmed_oldest];
+  assign read_entry_slot = row_forward ? forward_slot : line_slot[pick_line];
+  assign read_match = rrc_forward ? moved_rrc_match : rrc_match;
+
+  always_comb begin
+    read_pos = '0;
+    if (pick_event == EVENT_RRC) begin
+      read_pos = rrc_forward ? moved_rrc_pos[POS_BITS-1:0] : rrc_pos[POS_BITS-1:0];
+    end else if (pick_event == EVENT_COMMIT) begin
+      read_pos = lowest_16(win_listed[pick_line]);
+    end
+  end
+
+  always_ff @(posedge clk_div2) begin
+    if (core_rst) begin
+      ws_valid <= 1'b0;
+    end else begin
+      ws_valid <= take;
+    end
+  end
+
+  always_ff @(posedge clk_div2) begin
+    ws_event <= pick_event;
+    ws_line <= pick_line;
+    ws_slot <= pick_event == EVENT_SENT || pick_event == EVENT_WRITTEN || pick_event == EVENT_CREDIT ?
+               pick_slot : read_entry_slot;
+    ws_pos <= read_pos;
+    ws_match <= read_match;
+    ws_nack <= rrc_msg_nack;
+    ws_age <= row_forward ? age_forward : age_table;
+    ws_count <= row_forward ? moved_count : win_count[pick_line];
+    ws_oldest <= row_forward ? trimmed_oldest : win_oldest[pick_line];
+    ws_sid <= row_forward ? moved_sid : win_sid[pick_line];
+    ws_live <= row_forward ? moved_live : win_live[pick_line];
+    ws_listed <= forward ? next_listed : win_listed[pick_line];
+    ws_busy <= forward ? next_busy : line_busy[pick_line];
+    ws_owned <= forward ? next_owned : line_owned[pick_line];
+    ws_words <= forward && append ? grant_words_q : line_words[pick_line];
+  end
 
   // ------------------------------------------------------------------
   // Tables
@@ -576,10 +637,10 @@ module rsi_queue_ctrl
       line_busy <= '0;
     end else if (ws_valid) begin
       win_count[ws_line] <= next_count;
-      win_oldest[ws_line] <= trimmed_oldest;
+      win_oldest[ws_line] <= next_oldest;
       win_sid[ws_line] <= next_sid;
       win_live[ws_line] <= next_live;
-      win_listed[ws_line] <= trimmed_listed;
+      win_listed[ws_line] <= next_listed;
       line_owned[ws_line] <= next_owned;
       line_busy[ws_line] <= next_busy;
     end
@@ -669,7 +730,12 @@ module rsi_queue_ctrl
 
   assign writes_full = open_tail == {~written_head[WRITTEN_BITS], written_head[WRITTEN_BITS-1:0]};
 
-  // Grant and the offered slot
+  // Grant and the offered slot. The next slot is offered once the last
+  // grant has been taken, because the grant registers hold one grant.
+  logic grant_take;
+
+  assign grant_take = take && pick_event == EVENT_GRANT;
+
   always_ff @(posedge clk_div2) begin
     if (core_rst) begin
       free_valid <= 1'b0;
@@ -678,12 +744,12 @@ module rsi_queue_ctrl
     end else begin
       if (grant_valid) begin
         free_valid <= 1'b0;
-      end else if (!free_valid && !grant_open && free_bits != '0 && !writes_full) begin
+      end else if (!free_valid && (!grant_pending || grant_take) && offer_bits != '0 && !writes_full) begin
         free_valid <= 1'b1;
       end
       if (grant_valid) begin
         grant_pending <= 1'b1;
-      end else if (take && pick_event == EVENT_GRANT) begin
+      end else if (grant_take) begin
         grant_pending <= 1'b0;
       end
       if (grant_valid) begin
@@ -702,6 +768,7 @@ module rsi_queue_ctrl
       grant_line_q <= grant_line;
       grant_sid_q <= grant_sid;
       grant_words_q <= grant_words;
+      grant_first_q <= grant_first;
       grant_slot_q <= free_slot;
     end
   end
@@ -794,6 +861,12 @@ module rsi_queue_ctrl
       assert (!ws_valid || (ws_listed & ~ws_live) == '0);
       assert (!(ws_valid && append) || free_bits[grant_slot_q]);
       assert (!(ws_valid && append && trimmed_count != '0) || sid_add(trimmed_sid, trimmed_count) == grant_sid_q);
+      assert (!(ws_valid && append) || !grant_first_q || ws_count == '0);
+      assert (!ws_valid || (win_count[ws_line] == ws_count && win_oldest[ws_line] == ws_oldest &&
+                            win_sid[ws_line] == ws_sid && win_live[ws_line] == ws_live &&
+                            win_listed[ws_line] == ws_listed && line_busy[ws_line] == ws_busy &&
+                            line_owned[ws_line] == ws_owned));
+      assert (!(grant_valid && grant_open) || (ws_valid && append));
     end
   end
 

@@ -18,6 +18,7 @@ module rsi_queue_ctrl_tb;
   logic [3:0]            grant_line;
   logic [7:0]            grant_sid;
   logic [4:0]            grant_words;
+  logic                  grant_first;
   logic                  replay_valid;
   logic [3:0]            replay_line;
   logic [4:0]            replay_words;
@@ -47,6 +48,7 @@ module rsi_queue_ctrl_tb;
   int errors = 0;
   int cycle = 0;
   string test_name = "";
+  realtime test_start = 0.0;
 
   // configuration
   bit [LINES-1:0] active;
@@ -73,6 +75,34 @@ module rsi_queue_ctrl_tb;
   bit grant_last = 1'b0;
   bit ack_last = 1'b0;
   int sent_turn = 0;
+
+  // arbiter timing of rsi_arbiter: free_valid is seen one cycle ahead of
+  // the grant, and not in a grant cycle or the cycle after it
+  bit arbiter_registered = 1'b0;
+  bit free_seen = 1'b0;
+  int grant_cycles [$];
+
+  // transmit bus rate: a DTU ends no sooner than four beats per word after
+  // the last one of its partition
+  bit bus_paced = 1'b0;
+  int bus_next [4];
+
+  // RRC decoder: eight messages behind the one it offers
+  int rrc_pushed = 0;
+  int rrc_popped = 0;
+  int rrc_overflows = 0;
+  int rrc_most = 0;
+  int first_sent_sid [LINES][$];
+  int first_sent_cycle [LINES][$];
+
+  // activations: a re-enabled line's first grant carries grant_first, and
+  // stale grants keep the last activation's SIDs
+  bit first_due [LINES];
+  int stale_due [LINES];
+  int stale_sid [LINES];
+  int line_generation [LINES];
+  int restarts = 0;
+  int slot_generation [SLOTS];
 
   // reference of every slot
   bit owned [SLOTS];
@@ -139,10 +169,12 @@ module rsi_queue_ctrl_tb;
     if (!first_requested[slot]) begin
       first_requested[slot] = 1'b1;
       new_sends[line]++;
-      if (content_sid[slot] != expect_new_sid[line]) begin
-        error($sformatf("new DTU of line %0d sent with SID %0d, expected SID %0d", line, content_sid[slot], expect_new_sid[line]));
+      if (slot_generation[slot] == line_generation[line]) begin
+        if (content_sid[slot] != expect_new_sid[line]) begin
+          error($sformatf("new DTU of line %0d sent with SID %0d, expected SID %0d", line, content_sid[slot], expect_new_sid[line]));
+        end
+        expect_new_sid[line] = sid_next(content_sid[slot]);
       end
-      expect_new_sid[line] = sid_next(content_sid[slot]);
       if (after_commit[slot] && replay_owed[line]) begin
         error($sformatf("new DTU SID %0d of line %0d sent ahead of a committed replay", content_sid[slot], line));
       end
@@ -214,15 +246,35 @@ module rsi_queue_ctrl_tb;
       credit[replay_line % 4] -= words_of[replay_line];
       replay_credit_due[replay_line]++;
     end
-    if (free_valid && !grant_last && grant_queue.size() != 0) begin
+    if ((arbiter_registered ? free_seen : free_valid && !grant_last) && grant_queue.size() != 0) begin
       int line;
       line = grant_queue[0];
       if (credit[line % 4] >= words_of[line] && !(replay_valid && replay_line % 4 == line % 4)) begin
         void'(grant_queue.pop_front());
         grant_valid = 1'b1;
         grant_line = 4'(line);
-        grant_sid = 8'(next_sid[line]);
         grant_words = 5'(words_of[line]);
+        grant_cycles.push_back(cycle);
+        if (stale_due[line] != 0) begin
+          stale_due[line]--;
+          grant_sid = 8'(stale_sid[line]);
+          grant_first = 1'b0;
+          slot_generation[free_slot] = line_generation[line] - 1;
+          slot_dtu_sid[free_slot] = stale_sid[line];
+          last_sid = stale_sid[line];
+          stale_sid[line] = sid_next(stale_sid[line]);
+        end else begin
+          grant_sid = 8'(next_sid[line]);
+          grant_first = first_due[line];
+          if (first_due[line] && dut.win_count[line] != '0) begin
+            restarts++;
+          end
+          first_due[line] = 1'b0;
+          slot_generation[free_slot] = line_generation[line];
+          slot_dtu_sid[free_slot] = next_sid[line];
+          last_sid = next_sid[line];
+          next_sid[line] = sid_next(next_sid[line]);
+        end
         credit[line % 4] -= words_of[line];
         check_offer(free_slot, "granted");
         owned[free_slot] = 1'b1;
@@ -232,14 +284,12 @@ module rsi_queue_ctrl_tb;
         content_valid[free_slot] = 1'b0;
         after_commit[free_slot] = replay_owed[line];
         slot_dtu_line[free_slot] = line;
-        slot_dtu_sid[free_slot] = next_sid[line];
         last_slot = free_slot;
-        last_sid = next_sid[line];
         packer_queue.push_back(free_slot);
         packer_ready.push_back(cycle + packer_delay);
-        next_sid[line] = sid_next(next_sid[line]);
       end
     end
+    free_seen = free_valid && !grant_valid && !grant_last;
     grant_last = grant_valid;
     ack_last = replay_ack;
 
@@ -263,7 +313,8 @@ module rsi_queue_ctrl_tb;
       for (int step = 0; step < 4 && !sent_valid; step++) begin
         int part;
         part = (sent_turn + step) % 4;
-        if (transmit_queue[part].size() != 0 && transmit_ready[part][0] <= cycle) begin
+        if (transmit_queue[part].size() != 0 && transmit_ready[part][0] <= cycle &&
+            (!bus_paced || bus_next[part] <= cycle)) begin
           int slot;
           slot = transmit_queue[part].pop_front();
           void'(transmit_ready[part].pop_front());
@@ -271,7 +322,12 @@ module rsi_queue_ctrl_tb;
           sent_slot = 7'(slot);
           sent_line = 4'(content_line[slot]);
           read_due[slot]--;
+          if (!ever_sent[slot]) begin
+            first_sent_sid[content_line[slot]].push_back(content_sid[slot]);
+            first_sent_cycle[content_line[slot]].push_back(cycle);
+          end
           ever_sent[slot] = 1'b1;
+          bus_next[part] = cycle + 4 * words_of[content_line[slot]];
           drain_time.push_back(cycle + drain_delay);
           drain_part.push_back(part);
           drain_words.push_back(words_of[content_line[slot]]);
@@ -305,6 +361,7 @@ module rsi_queue_ctrl_tb;
         error("pop of an empty RRC queue");
       end else begin
         void'(rrc_queue.pop_front());
+        rrc_popped++;
       end
     end
   end
@@ -331,6 +388,17 @@ module rsi_queue_ctrl_tb;
     drain_part.delete();
     drain_words.delete();
     rrc_queue.delete();
+    rrc_pushed = 0;
+    rrc_popped = 0;
+    rrc_overflows = 0;
+    rrc_most = 0;
+    arbiter_registered = 1'b0;
+    bus_paced = 1'b0;
+    grant_cycles.delete();
+    for (int part = 0; part < 4; part++) begin
+      bus_next[part] = 0;
+    end
+    restarts = 0;
     hold_packer = 1'b0;
     hold_transmit = 1'b0;
     hold_credit = 1'b0;
@@ -359,6 +427,11 @@ module rsi_queue_ctrl_tb;
       for (int sid = 0; sid < 256; sid++) begin
         nacked[line][sid] = 1'b0;
       end
+      first_sent_sid[line].delete();
+      first_sent_cycle[line].delete();
+      first_due[line] = 1'b1;
+      stale_due[line] = 0;
+      line_generation[line] = 0;
     end
     replay_seen = 1'b0;
     wait_cycles(12);
@@ -368,6 +441,7 @@ module rsi_queue_ctrl_tb;
 
   task automatic start_test(string name);
     test_name = name;
+    test_start = $realtime;
     $display("test %s: start", name);
     reset_all();
   endtask
@@ -393,6 +467,32 @@ module rsi_queue_ctrl_tb;
       nacked[line][sid] = 1'b1;
     end
     rrc_queue.push_back((int'(nack) << 15) | (line << 8) | sid);
+    rrc_pushed++;
+  endtask
+
+  // Message arriving at the decoder's port, which holds eight behind the
+  // one it offers
+  task automatic port_message(bit nack, int line, int sid);
+    if (rrc_queue.size() >= 9) begin
+      rrc_overflows++;
+      if (rrc_overflows == 1) begin
+        error($sformatf("RRC decoder overflow at message %0d, %0d waiting", rrc_pushed, rrc_queue.size()));
+      end
+    end
+    message(nack, line, sid);
+    if (rrc_queue.size() > rrc_most) begin
+      rrc_most = rrc_queue.size();
+    end
+  endtask
+
+  // Enable a line again: its SIDs restart at 1 and its next grant is the
+  // first of the activation
+  task automatic enable_line(int line);
+    active[line] = 1'b1;
+    next_sid[line] = 1;
+    expect_new_sid[line] = 1;
+    first_due[line] = 1'b1;
+    line_generation[line]++;
   endtask
 
   function automatic bit busy();
@@ -778,9 +878,7 @@ module rsi_queue_ctrl_tb;
     expect_unmatched(0);
 
     // enable again: SIDs restart at 1
-    active[6] = 1'b1;
-    next_sid[6] = 1;
-    expect_new_sid[6] = 1;
+    enable_line(6);
     grant_dtu(6, slot, sids[0]);
     wait_quiet();
     expect_drained(6, 1'b0);
@@ -826,6 +924,8 @@ module rsi_queue_ctrl_tb;
     int replays;
     start_test($sformatf("random %0d", seed_value));
     void'($urandom(seed_value));
+    arbiter_registered = 1'($urandom_range(0, 1));
+    bus_paced = 1'($urandom_range(0, 1));
     window_sum = 0;
     for (int index = 0; index < LINES; index++) begin
       window_of[index] = 1 + $urandom_range(0, 5);
@@ -850,10 +950,17 @@ module rsi_queue_ctrl_tb;
       end else if (choice < 70 && active[line]) begin
         active[line] = 1'b0;
         grant_queue.delete();
+
+        // enable some lines again before their windows have drained
+        if ($urandom_range(0, 1) == 1) begin
+          wait_cycles($urandom_range(1, 2));
+          enable_line(line);
+          grant_queue.push_back(line);
+        end
       end else if (choice < 74 && !active[line] && line_drained[line]) begin
-        active[line] = 1'b1;
-        next_sid[line] = 1;
-        expect_new_sid[line] = 1;
+        enable_line(line);
+      end else if (choice < 75 && !active[line]) begin
+        enable_line(line);
       end
       wait_cycles($urandom_range(0, 3));
     end
@@ -863,9 +970,217 @@ module rsi_queue_ctrl_tb;
     for (int index = 0; index < LINES; index++) begin
       replays += replay_sends[index];
     end
-    $display("test %s: window sum %0d, %0d replays, unmatched count %0d", test_name, window_sum, replays, count_unmatched);
+    $display("test %s: window sum %0d, %0d replays, unmatched count %0d, %0d first grants with entries left",
+             test_name, window_sum, replays, count_unmatched, restarts);
     finish_test();
   endtask
+
+  // RRC messages of one line at the decoder's peak rate while DTUs of that
+  // line are granted, written and sent. A committed replay of line 1 that
+  // waits for credit keeps every commit out, so that each message has one
+  // answer: a NACK followed by an ACK of one SID is cancelled, an ACK
+  // followed by a NACK counts the NACK, and SID 0 is counted.
+  task automatic test_rrc_peak();
+    int slot;
+    int sid;
+    int granted;
+    int acked;
+    int expected;
+    int pattern;
+    int due [$];
+    start_test("RRC at the peak rate");
+    window_of[0] = 16;
+    window_of[1] = 2;
+    bus_paced = 1'b1;
+    packer_delay = 1;
+    transmit_delay = 1;
+    grant_dtu(1, slot, sid);
+    wait_quiet();
+    hold_credit = 1'b1;
+    message(1'b1, 1, sid);
+    wait_cycles(10);
+    if (!replay_valid) begin
+      error("no committed replay on line 1");
+    end
+
+    granted = 0;
+    acked = 0;
+    expected = 0;
+    pattern = 0;
+    for (int step = 0; step < 600; step++) begin
+      wait_cycles(1);
+
+      // keep a grant of line 0 waiting, with at most 8 SIDs not yet acknowledged
+      if (grant_queue.size() == 0 && granted - acked < 8 && step < 560) begin
+        grant_queue.push_back(0);
+        granted++;
+      end
+
+      // queue the answers to every SID sent at least three cycles ago
+      while (first_sent_sid[0].size() != 0 && first_sent_cycle[0][0] + 3 <= cycle) begin
+        sid = first_sent_sid[0].pop_front();
+        void'(first_sent_cycle[0].pop_front());
+        case (pattern % 3)
+          0: begin
+            due.push_back(sid);
+          end
+          1: begin
+            due.push_back(256 | sid);
+            due.push_back(sid);
+          end
+          default: begin
+            due.push_back(sid);
+            due.push_back(256 | sid);
+            expected++;
+          end
+        endcase
+        pattern++;
+        acked++;
+      end
+
+      // one message per clk_div4 cycle, SID 0 when no answer is due
+      if (cycle % 2 == 0) begin
+        if (due.size() != 0) begin
+          int entry;
+          entry = due.pop_front();
+          port_message(entry[8], 0, entry & 255);
+        end else begin
+          port_message(cycle % 4 == 0, 0, 0);
+          expected++;
+        end
+      end
+    end
+    while (due.size() != 0) begin
+      int entry;
+      wait_cycles(2);
+      entry = due.pop_front();
+      port_message(entry[8], 0, entry & 255);
+    end
+    wait_cycles(40);
+    hold_credit = 1'b0;
+    wait_quiet();
+    $display("test %s: %0d DTUs, %0d messages, %0d popped, at most %0d waiting, %0d overflows, unmatched count %0d",
+             test_name, granted, rrc_pushed, rrc_popped, rrc_most, rrc_overflows, count_unmatched);
+    if (rrc_popped != rrc_pushed) begin
+      error($sformatf("%0d messages pushed, %0d popped", rrc_pushed, rrc_popped));
+    end
+    if (granted != new_sends[0]) begin
+      error($sformatf("%0d DTUs of line 0 granted, %0d sent", granted, new_sends[0]));
+    end
+    expect_unmatched(expected);
+    expect_replays(0, 0);
+    expect_replays(1, 1);
+    finish_test();
+  endtask
+
+  // Grants of one line back to back with nothing else to do: one grant
+  // every 3 cycles with the arbiter's own timing. Each DTU is written 4
+  // cycles after its grant, so two or three DTUs wait for their written
+  // events at once.
+  task automatic test_grant_spacing();
+    int slot;
+    int sid;
+    int gaps [$];
+    string gap_list;
+    start_test("grant spacing");
+    window_of[2] = 16;
+    arbiter_registered = 1'b1;
+    packer_delay = 4;
+    hold_transmit = 1'b1;
+    for (int index = 0; index < 12; index++) begin
+      grant_queue.push_back(2);
+    end
+    wait_cycles(80);
+    if (grant_cycles.size() != 12) begin
+      error($sformatf("%0d grants, expected 12", grant_cycles.size()));
+    end
+    gap_list = "";
+    for (int index = 1; index < grant_cycles.size(); index++) begin
+      gaps.push_back(grant_cycles[index] - grant_cycles[index - 1]);
+      gap_list = {gap_list, $sformatf(" %0d", gaps[index - 1])};
+    end
+    $display("test %s: cycles between grants:%s", test_name, gap_list);
+    foreach (gaps[index]) begin
+      if (gaps[index] != 3) begin
+        error($sformatf("grant %0d came %0d cycles after the one before, expected 3", index + 1, gaps[index]));
+      end
+    end
+    hold_transmit = 1'b0;
+    finish_test();
+  endtask
+
+  // Disable a line for one cycle while its window holds four DTUs, one with
+  // a committed replay that transmit has not sent yet and one with a listed
+  // replay. A stale grant keeps the old SIDs, and the first grant of the new
+  // activation must release the old entries before it is appended. Its DTU
+  // is written at once, so its written event waits behind the releases.
+  task automatic test_restart();
+    int slot;
+    int sids [4];
+    int sid;
+    int unmatched;
+    start_test("restart with entries left");
+    window_of[6] = 8;
+    for (int index = 0; index < 4; index++) begin
+      grant_dtu(6, slot, sids[index]);
+    end
+    wait_quiet();
+    hold_transmit = 1'b1;
+    message(1'b1, 6, sids[1]);
+    wait_cycles(30);
+    if (replay_sends[6] != 1 || !dut.line_busy[6]) begin
+      error("the replay of line 6 is not waiting in transmit");
+    end
+    message(1'b1, 6, sids[2]);
+    wait_cycles(10);
+
+    // one cycle off, and a DTU that reached the arbiter before the restart
+    active[6] = 1'b0;
+    wait_cycles(1);
+    stale_sid[6] = next_sid[6];
+    stale_due[6] = 1;
+    enable_line(6);
+    wait_cycles(4);
+    if (dut.win_count[6] == '0) begin
+      error("the disable released the whole window, nothing is left to restart");
+    end
+    grant_dtu(6, slot, sid);
+    if (sid != sids[3] + 1) begin
+      error($sformatf("stale grant carried SID %0d, expected %0d", sid, sids[3] + 1));
+    end
+    wait_cycles(20);
+    unmatched = count_unmatched;
+    packer_delay = 0;
+    grant_dtu(6, slot, sid);
+    if (sid != 1) begin
+      error($sformatf("first grant of the activation carried SID %0d", sid));
+    end
+    wait_cycles(30);
+    if (dut.win_count[6] != 5'd1) begin
+      error($sformatf("line 6 window holds %0d entries after the first grant, expected 1", dut.win_count[6]));
+    end
+    hold_transmit = 1'b0;
+    wait_quiet();
+
+    // old SIDs are no longer held, and the new DTU is
+    message(1'b1, 6, sids[2]);
+    message(1'b1, 6, sids[3]);
+    message(1'b0, 6, 1);
+    wait_quiet();
+    expect_unmatched(unmatched + 2);
+    expect_replays(6, 1);
+    grant_dtu(6, slot, sid);
+    wait_quiet();
+    expect_drained(6, 1'b0);
+    finish_test();
+  endtask
+
+  string only;
+  int seeds;
+
+  function automatic bit selected(string name);
+    return only == "" || only == name;
+  endfunction
 
   initial begin
     line_active = '0;
@@ -874,6 +1189,7 @@ module rsi_queue_ctrl_tb;
     grant_line = '0;
     grant_sid = '0;
     grant_words = '0;
+    grant_first = 1'b0;
     replay_ack = 1'b0;
     written_valid = 1'b0;
     written_slot = '0;
@@ -885,21 +1201,34 @@ module rsi_queue_ctrl_tb;
     rrc_msg_line = '0;
     rrc_msg_sid = '0;
 
-    test_basic();
-    test_ageing_before_read();
-    test_nack_then_ack();
-    test_listed_replay_acked();
-    test_ack_during_write();
-    test_ack_after_commit();
-    test_credit_before_written();
-    test_two_commits();
-    test_written_behind_grant();
-    test_collisions();
-    test_disable_with_replays();
-    test_sid_wrap();
-    test_random(1);
-    test_random(2);
-    test_random(3);
+    // +test=NAME runs one test
+    if (!$value$plusargs("test=%s", only)) begin
+      only = "";
+    end
+    if (selected("basic")) test_basic();
+    if (selected("ageing")) test_ageing_before_read();
+    if (selected("nack_ack")) test_nack_then_ack();
+    if (selected("listed_ack")) test_listed_replay_acked();
+    if (selected("ack_write")) test_ack_during_write();
+    if (selected("ack_commit")) test_ack_after_commit();
+    if (selected("credit_written")) test_credit_before_written();
+    if (selected("two_commits")) test_two_commits();
+    if (selected("written_grant")) test_written_behind_grant();
+    if (selected("collisions")) test_collisions();
+    if (selected("disable")) test_disable_with_replays();
+    if (selected("sid_wrap")) test_sid_wrap();
+    if (selected("rrc_peak")) test_rrc_peak();
+    if (selected("grant_spacing")) test_grant_spacing();
+    if (selected("restart")) test_restart();
+    // +seeds=N runs N random tests
+    if (!$value$plusargs("seeds=%d", seeds)) begin
+      seeds = 3;
+    end
+    if (selected("random")) begin
+      for (int seed = 1; seed <= seeds; seed++) begin
+        test_random(seed);
+      end
+    end
 
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -910,12 +1239,16 @@ module rsi_queue_ctrl_tb;
     $finish;
   end
 
-  // Watchdog
+  // Watchdog of each test
   initial begin
-    #2000000;
-    $display("watchdog expired in test %s", test_name);
-    $display("BENCH FAIL");
-    $finish;
+    forever begin
+      #1000;
+      if ($realtime - test_start > 1000000.0) begin
+        $display("watchdog expired in test %s", test_name);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end
   end
 
 endmodule
