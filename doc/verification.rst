@@ -55,7 +55,8 @@ The reference model holds what can be predicted without timing:
 * the Reed-Solomon code over GF(256), primitive polynomial 0x11D,
   ``g(x) = (x + a^0) ... (x + a^(R-1))``, by long division;
 * the framing rules of the framer port (padding, cutting, dropping, stray
-  words) and the framing errors that they count;
+  words) and the framing errors that they count, with every DTU of a line
+  outside the limits of the configuration dropped;
 * the coded DTU of a framer DTU for a given SID;
 * the inverse of each line's convolutional interleaver.
 
@@ -74,7 +75,9 @@ Each data DTU goes to the checker of its top line (stream ``K``, local line
 * A new DTU must carry the SID after the previous new one (1 to 255, then 1)
   and equal the model's coded DTU of the next DTU offered on that line, byte
   for byte. A DTU may be skipped only where the run marked it as possibly
-  dropped.
+  dropped. Where a run enables a line again, the SIDs may restart at 1, but
+  only on a DTU offered after the new enable. A DTU offered before it was
+  reached in the old activation and must carry that activation's next SID.
 * A DTU with a SID seen before is a replay. It must equal the first
   transmission, and is accepted only as often as NACKs allow. A replay that
   the run requires must arrive before the run ends.
@@ -112,15 +115,22 @@ with ``+period_ns=1`` added last. A run passes when its last line is
    * - Plusargs
      - What the run does and checks
      - Rules and review cases
-   * - ``+test=workload``
+   * - ``+test=workload``, ``+test=workload +deep``
      - All 16 lines enabled and loaded in turn for eight rounds, framer
        always offering, mappers always ready, no RRC messages (windows are
        released by ageing). Lines 0 to 11 have N = 255, R = 16, Q = 1.
        Line 12 has N = 128, Q = 2, line 13 N = 200, line 14 N = 96, Q = 2,
-       and line 15 N = 255, Q = 2. I and M differ per line. Prints
-       ``FIGURE throughput_pct`` over rounds 2 to 8 and the cycles per DTU of
-       each line.
-     - Rates and the full-rate condition, staging depth, review 1 and 7
+       and line 15 N = 128, Q = 2 (N = 255, Q = 2 with ``+deep``). I and M
+       differ per line. Prints ``FIGURE throughput_pct`` (or
+       ``throughput_deep_pct``) over rounds 2 to 8 and the cycles per DTU of
+       each line. With ``+deep`` the run then gives all 16 lines short DTUs
+       of R = 2, Q = 1, I = M = 1 and windows summing to 63, at N = 12, 13
+       and 16 in turn. After ten rounds of warm-up the throughput over about
+       20 us must reach 99 at each size. Lines 0 to 3 then get N = 4
+       (Q x N = 8), and their 32 DTUs, offered among DTUs of the other
+       lines, must be dropped and counted in FRAMING_ERRORS.
+     - Rates and the full-rate condition, staging depth, limits of the line
+       configuration, review 1 and 7
    * - ``+test=random +seed=1``, ``+test=random +seed=2``
      - Eight random lines with random N, R, Q, window, I and M within the
        limits, every ``mapK_ready`` toggled at random (30 to 95% per stream),
@@ -142,13 +152,19 @@ with ``+period_ns=1`` added last. A run passes when its last line is
        (N = 255, each DTU the whole staging buffer) with a NACK, ACKs one to
        four clk_div4 cycles after a NACK followed by DTUs that need every
        credit, a 2 us framer pause inside a DTU, and 250 unmatched messages
-       at full rate. Every line must drain when disabled at the end.
+       at full rate. Every line must drain when disabled. Lines 0 to 7 then
+       get N = 60, R = 8, Q = 1, a window of 3 and I = M = 1. While the
+       framer offers DTUs back to back, first of line 0 and then of all
+       eight lines, an RRC message for line 0 with SID 0 and a random ACK or
+       NACK comes on every clk_div4 edge, 15,000 and then 8,000 of them. No
+       RTL assertion may fire, and RRC_UNMATCHED must grow by the number of
+       messages, modulo 256.
      - Where requests meet, slot life, review 2, 3, 14 and 15
    * - ``+test=models``
      - The seven counterexample scenarios of *Queue models*, each as
-       written there. Scenario 6 is driven at the ports as a burst of
-       two-byte DTUs (N = 2, R = 0) with RRC messages and other lines'
-       DTUs in between.
+       written there. Scenario 6 is driven at the ports as a burst of the
+       shortest DTUs that the limits accept (N = 12, R = 0, Q = 1) with RRC
+       messages and other lines' DTUs in between.
      - Queue models, review 3 and 14
    * - ``+test=resets``, ``+test=resets +seed=4 +verilator+rand+reset+2
        +verilator+seed+4``
@@ -164,7 +180,11 @@ with ``+period_ns=1`` added last. A run passes when its last line is
        in the first clk_ring cycle after the reset has passed its
        synchronizer and pipeline, registers at their reset values, every line
        drains at both levels, DTUs in flight leave with their old
-       configuration, none is cut.
+       configuration, none is cut. A last ring reset comes while a DTU of
+       line 0 (N = 255, R = 16, Q = 2, 16 entries) waits at the ingress for
+       the credit of partition 0, with stream 0 stalled. The top must not
+       read drained while it waits, and once the stream runs the DTU must
+       leave with the next SID before both levels read drained.
      - Resets, configuration crossing, review 4, 5 and 16
    * - ``+test=align``
      - Traffic on eight lines with random ``mapK_ready``, and two pulses at
@@ -178,9 +198,19 @@ with ``+period_ns=1`` added last. A run passes when its last line is
        keep running. A write to the configuration of an active line is
        ignored at both levels. Line 9 is reconfigured with the documented
        sequence while lines 8, 10 and 11 run. The enable of line 10 is
-       written again while it drains, and its SIDs restart at 1. Unused
-       addresses read 0, and a request for node 6 comes back as a request.
-       260 dropped DTUs wrap FRAMING_ERRORS.
+       written again while it drains, and its SIDs restart at 1. Lines 0
+       and 1 then get N = 255, R = 16, Q = 2 (16 entries) and a window of 4.
+       With stream 0 stalled, line 0's SID 3 takes every credit of
+       partition 0 and its next DTU waits at the ingress. Line 0 is disabled
+       with the documented sequence, and the top must not read drained while
+       the DTU waits. Once the stream runs, the DTU must be granted before
+       the top reads drained and leave with SID 4, a DTU of line 1 behind it
+       must follow, and nothing of line 0 may reach stream 0 after both
+       levels read drained. The same wait with N = 100, Q = 4, and the top
+       enable written to 0 and back to 1, must give the waiting DTU SID 4
+       and the first DTU of the new activation SID 1. Unused addresses read
+       0, and a request for node 6 comes back as a request. 260 dropped DTUs
+       wrap FRAMING_ERRORS.
      - Line disable, enabling and reconfiguring a line, register ring,
        review 12
    * - ``+test=corners``
@@ -205,7 +235,8 @@ with ``+period_ns=1`` added last. A run passes when its last line is
        second codeword of Q = 2 DTUs, checked against the block's bytes
        directly. R = 0, N = R + 2 at R = 16, Q = 16 with a window of 16
        (both written as 0) and I = 16, an interleaver at 2,046 of its 2,048
-       bytes, and 300 DTUs of N = 4 with an all-zero payload through the SID
+       bytes, and 300 DTUs of N = 4, R = 2, Q = 3 (12 bytes, the smallest
+       DTU that the limits accept) with an all-zero payload through the SID
        wrap.
      - Byte and word formats, limits of the line configuration, review 13
 
@@ -704,7 +735,8 @@ The bench settles these points, which the specification leaves open:
 * After a ring reset, the DTUs already in the block may leave or be dropped,
   and each line must report drained at both levels within 20 us. At least
   one DTU must leave after each ring reset, coded with the configuration the
-  line had.
+  line had. A DTU that waits for its grant at the ingress has been reached,
+  so it must leave, with the next SID of its line.
 * A reset ends at the units five cycles of its clock after the pin rises (two
   synchronizer and three pipeline stages), and the first ring access after a
   ring reset is presented in the cycle after that.
@@ -720,8 +752,9 @@ What is not covered
 
 * Scan shift is simulated on netlists only, without capture (see *Scan shift
   simulation*).
-* Throughput is measured for one workload only. STAGE_DEPTH other than 16 is
-  not simulated, so the case of 8 entries named in review 1 is open.
+* Throughput is measured for the workload and for short DTUs, both without
+  RRC messages. STAGE_DEPTH other than 16 is not simulated, so the case of
+  8 entries named in review 1 is open.
 * The enable of a line written again while its partition line drains (second
   half of the collision table) is run at the top only.
 * Scenario 6 of *Queue models* needs the grant delayed by several cycles at

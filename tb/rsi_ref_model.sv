@@ -117,6 +117,13 @@ package rsi_ref_model;
       return q * ((n + 31) / 32);
     endfunction
 
+    // The ingress drops every DTU of a line outside these limits. Q x N must reach 12 bytes
+    // because the queue controller needs three events per DTU besides the RRC messages
+    function bit within_limits();
+      return r >= 0 && r <= 16 && n >= r + 2 && n <= 255 && q >= 1 && q <= 16 &&
+             entries() <= 16 && q * n >= 12;
+    endfunction
+
     function int interleaver_span();
       return (branches - 1) * depth * branches;
     endfunction
@@ -294,6 +301,7 @@ package rsi_ref_model;
     int replay_count;
     int idle_count;
     bit restart_allowed;
+    int restart_serial;
     byte_list_t coded_by_sid[int];
     int replays_allowed[int];
     int replays_required[int];
@@ -314,6 +322,14 @@ package rsi_ref_model;
       replays_required.delete();
       replays_seen.delete();
       restart_allowed = 0;
+      restart_serial = 0;
+    endfunction
+
+    // The line becomes active again. DTUs offered before first_serial were reached in the old
+    // activation and carry its SIDs, so only a later DTU may restart at SID 1
+    function void allow_restart(int first_serial);
+      restart_allowed = 1;
+      restart_serial = first_serial;
     endfunction
 
     function void add_expected(framer_dtu dtu);
@@ -323,11 +339,14 @@ package rsi_ref_model;
     // A data DTU recovered from the mapper stream
     function bit data_dtu(byte_list_t dtu, longint cycle);
       int sid;
+      bit restarted;
       sid = dtu[0];
+      restarted = 0;
 
       // The line became active again: its SIDs count from 1
       if (restart_allowed && sid == 1 && sid != next_sid(last_sid)) begin
         restart_allowed = 0;
+        restarted = 1;
         last_sid = 0;
         coded_by_sid.delete();
         replays_allowed.delete();
@@ -364,6 +383,11 @@ package rsi_ref_model;
         byte_list_t model;
         model = expected[i].coded(sid);
         if (model == dtu) begin
+          if (restarted && expected[i].serial < restart_serial) begin
+            error = $sformatf("line %0d DTU %0d was offered before the line became active again but carries SID 1",
+                              line, expected[i].serial);
+            return 0;
+          end
           for (int skipped = match_index; skipped < i; skipped++) begin
             if (!expected[skipped].may_drop) begin
               error = $sformatf("line %0d DTU %0d lost before SID %0d", line,

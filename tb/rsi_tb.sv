@@ -307,7 +307,7 @@ module rsi_tb;
       dtu.offered.push_back(value);
     end
     dtu.frame(framing, word_limit, extra_words);
-    dtu.drop_expected = !top_enable[l] && framing != FRAME_STRAY;
+    dtu.drop_expected = (!top_enable[l] || !setting.within_limits()) && framing != FRAME_STRAY;
     return dtu;
   endfunction
 
@@ -956,6 +956,26 @@ module rsi_tb;
     close_stream(l);
   endtask
 
+  // Same sequence for several lines, each level's writes together
+  task automatic disable_lines(bit [15:0] mask);
+    for (int l = 0; l < 16; l++) if (mask[l]) ring_write(0, 8 * l, 0);
+    ring_flush();
+    for (int l = 0; l < 16; l++) begin
+      if (!mask[l]) continue;
+      top_enable[l] = 0;
+      wait_status(0, 8 * l + 5, 2, 2, 40.0, $sformatf("line %0d top drain", l));
+    end
+    for (int l = 0; l < 16; l++) if (mask[l]) ring_write(part_of(l) + 1, 8 * local_of(l), 0);
+    ring_flush();
+    for (int l = 0; l < 16; l++) begin
+      if (!mask[l]) continue;
+      part_enable[l] = 0;
+      wait_status(part_of(l) + 1, 8 * local_of(l) + 5, 2, 2, 40.0,
+                  $sformatf("line %0d partition drain", l));
+      close_stream(l);
+    end
+  endtask
+
   // DTUs that the interleaver still holds when its line stops are lost with its memory
   function automatic void close_stream(int l);
     stream_line s;
@@ -1202,6 +1222,16 @@ module rsi_tb;
     end
   endtask
 
+  // Framer-port throughput between two accepted DTUs: Q x N of each plus one per change of line
+  function automatic real framer_throughput(int first, int last, output longint bytes);
+    bytes = 0;
+    for (int i = first + 1; i <= last; i++) begin
+      bytes += accept_bytes[i];
+      if (accept_lines[i] != accept_lines[i - 1]) bytes++;
+    end
+    return 100.0 * real'(bytes) / real'(accept_cycles[last] - accept_cycles[first]);
+  endfunction
+
   // SID that the line's next offered DTU gets, with no drop in the line's stream
   function automatic int sid_of_position(int position);
     return (position % 255) + 1;
@@ -1276,6 +1306,54 @@ module rsi_tb;
   // Run: sustained workload and throughput
   // ---------------------------------------------------------------------------
 
+  // All 16 lines at a short N, loaded in turn with the framer always offering. Each DTU costs
+  // Q x N cycles plus one for the change of line, and the rate must still reach 99
+  task automatic short_dtu_throughput(int n);
+    line_setting settings[16];
+    int rounds;
+    int first;
+    int last;
+    longint bytes;
+    real throughput;
+    note($sformatf("short DTUs: N = %0d, R = 2, Q = 1 on all 16 lines", n));
+    disable_lines(16'hffff);
+    for (int l = 0; l < 16; l++) settings[l] = setting(n, 2, 1, (l == 15) ? 3 : 4, 1, 1);
+    setup_lines(settings, 16'hffff);
+
+    // Warm up for ten rounds, then measure over about 20 us
+    rounds = 10 + (20000 + 16 * (n + 1) - 1) / (16 * (n + 1));
+    first = accept_cycles.size() + 16 * 10 - 1;
+    queue_in_turn(16'hffff, rounds);
+    wait_framer_empty(100.0);
+    last = accept_cycles.size() - 1;
+    throughput = framer_throughput(first, last, bytes);
+    note($sformatf("N = %0d: %0d DTUs, %0d byte slots in %0d clk_core cycles, throughput %0.2f",
+                   n, last - first, bytes, accept_cycles[last] - accept_cycles[first],
+                   throughput));
+    check(throughput >= 99.0, $sformatf("short DTUs of N = %0d reach a throughput of %0.2f, below 99",
+                                        n, throughput));
+    wait_recovered(20.0);
+  endtask
+
+  // One line of each partition below the 12-byte minimum, among lines that carry DTUs
+  task automatic short_dtus_dropped();
+    line_setting settings[16];
+    int first_count;
+    int last_count;
+    note("DTUs of N = 4, R = 2, Q = 1 on lines 0 to 3 are dropped");
+    ring_read(0, 'h101, first_count);
+    disable_lines(16'h000f);
+    for (int l = 0; l < 4; l++) settings[l] = setting(4, 2, 1, 4, 1, 1);
+    setup_lines(settings, 16'h000f);
+    queue_in_turn(16'hffff, 8);
+    wait_recovered(20.0);
+    wait_cycles(64);
+    ring_read(0, 'h101, last_count);
+    check((last_count - first_count + 256) % 256 == 32,
+          $sformatf("FRAMING_ERRORS went from %0d to %0d over 32 DTUs of Q x N = 8",
+                    first_count, last_count));
+  endtask
+
   task automatic run_workload();
     line_setting settings[16];
     int rounds;
@@ -1325,12 +1403,7 @@ module rsi_tb;
     // Measure from the end of the first round to the last DTU taken
     first = 15;
     last = accept_cycles.size() - 1;
-    bytes = 0;
-    for (int i = first + 1; i <= last; i++) begin
-      bytes += accept_bytes[i];
-      if (accept_lines[i] != accept_lines[i - 1]) bytes++;
-    end
-    throughput = 100.0 * real'(bytes) / real'(accept_cycles[last] - accept_cycles[first]);
+    throughput = framer_throughput(first, last, bytes);
 
     // Cycles each line's DTUs took at the framer port, against Q x N + 1
     for (int l = 0; l < 16; l++) begin
@@ -1356,6 +1429,16 @@ module rsi_tb;
 
     finish_checks(60.0);
     check_line_status();
+
+    // Short DTUs at the full-rate limit, and below the minimum size
+    if (deep) begin
+      short_dtu_throughput(12);
+      short_dtu_throughput(13);
+      short_dtu_throughput(16);
+      short_dtus_dropped();
+      finish_checks(30.0);
+      check_line_status();
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1375,6 +1458,10 @@ module rsi_tb;
     s.n = $urandom_range(255, s.r + 3);
     words = (s.n + 31) / 32;
     s.q = $urandom_range((16 / words < 3) ? 16 / words : 3, 1);
+
+    // Raise N to the 12-byte minimum without another draw, so each seed keeps its settings
+    if (s.q * s.n < 12) s.n = (12 + s.q - 1) / s.q;
+
     s.window = $urandom_range(5, 2);
     s.branches = $urandom_range(16, 1);
     span_limit = 300;
@@ -1647,6 +1734,28 @@ module rsi_tb;
     rrc_send(l, sid, 0, 0);
   endtask
 
+  // Unmatched messages for line 0 on every clk_div4 edge while the framer offers DTUs of the
+  // mask back to back. SID 0 is never held, so every message is counted
+  task automatic rrc_full_rate(bit [15:0] mask, int count);
+    int first_count;
+    int last_count;
+    note($sformatf("%0d RRC messages for line 0 on every clk_div4 edge, DTUs of lines %04h",
+                   count, mask));
+    ring_read(0, 'h100, first_count);
+    traffic_mask = mask;
+    traffic_on = 1;
+    wait_cycles(400);
+    for (int i = 0; i < count; i++) rrc_send(0, 0, 1'($urandom()), 1);
+    wait_rrc_sent();
+    traffic_on = 0;
+    wait_recovered(20.0);
+    wait_cycles(64);
+    ring_read(0, 'h100, last_count);
+    check((last_count - first_count + 256) % 256 == count % 256,
+          $sformatf("RRC_UNMATCHED went from %0d to %0d over %0d messages", first_count,
+                    last_count, count));
+  endtask
+
   task automatic run_replay();
     line_setting settings[16];
     framer_dtu first;
@@ -1889,6 +1998,18 @@ module rsi_tb;
       if (top_enable[l]) disable_line(l);
     end
     check_line_status();
+
+    // RRC messages at their peak rate beside a full framer, on one line and on eight
+    for (int l = 0; l < 8; l++) settings[l] = setting(60, 8, 1, 3, 1, 1);
+    setup_lines(settings, 16'h00ff);
+    fork
+      traffic_keeper();
+    join_none
+    rrc_full_rate(16'h0001, 15000);
+    rrc_full_rate(16'h00ff, 8000);
+    finish_checks(40.0);
+    disable_lines(16'h00ff);
+    check_line_status();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2058,6 +2179,8 @@ module rsi_tb;
   task automatic run_resets();
     line_setting settings[16];
     bit [15:0] mask;
+    framer_dtu granted;
+    framer_dtu waiting;
 
     power_up();
     mask = 16'h00ff;
@@ -2087,8 +2210,34 @@ module rsi_tb;
     wait_cycles(1000);
     both_resets(3, settings, mask);
     wait_cycles(1000);
-
     traffic_on = 0;
+
+    // Ring reset while a DTU of line 0 waits for credit. The DTU was reached, so it is still
+    // granted with the next SID and leaves before the line reads drained at both levels
+    note("ring reset while a DTU waits for its grant");
+    wait_recovered(30.0);
+    disable_line(0);
+    write_line_config(0, setting(255, 16, 2, 4, 1, 1));
+    ring_flush();
+    enable_lines(16'h0001);
+    hold_waiting_dtu(0, granted, waiting);
+    ring_reset_begin();
+    #(RING_RESET_CYCLES * 10.0);
+    ring_reset_end();
+    ring_after_reset();
+    check_top_waiting(0, 2, 0, "drained after the ring reset while a DTU waits for its grant");
+    map_stall[0] = 0;
+    for (int l = 0; l < 16; l++) begin
+      if (!mask[l]) continue;
+      wait_status(0, 8 * l + 5, 3, 2, 20.0, $sformatf("line %0d top drain after ring reset", l));
+      wait_status(part_of(l) + 1, 8 * local_of(l) + 5, 3, 2, 20.0,
+                  $sformatf("line %0d partition drain after ring reset", l));
+    end
+    wait_cycles(200);
+    check_waiting_sid(waiting, 4);
+    for (int l = 0; l < 16; l++) if (mask[l]) close_stream(l);
+    wait_cycles(1000);
+
     finish_checks(30.0);
     check_line_status();
   endtask
@@ -2138,6 +2287,57 @@ module rsi_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // DTU waiting for its grant
+  // ---------------------------------------------------------------------------
+
+  // Two DTUs leave, then with the stream stalled the third takes every credit of the
+  // partition and the fourth waits for credit at the head of the ingress. The DTUs must
+  // each fill the staging buffer and be longer than the ingress FIFO
+  task automatic hold_waiting_dtu(int l, output framer_dtu granted, output framer_dtu waiting);
+    framer_dtu second;
+    void'(queue_dtu(l));
+    second = queue_dtu(l);
+    wait_dtu_recovered(second, 20.0);
+    map_stall[part_of(l)] = 1;
+    granted = queue_dtu(l);
+    waiting = queue_dtu(l);
+    wait_accepted(granted);
+    wait_offered(waiting);
+    wait_cycles(1500);
+    check(!waiting.accepted, $sformatf("line %0d DTU %0d taken whole with every credit held", l,
+                                       waiting.serial));
+    note($sformatf("line %0d: DTU %0d waits for credit behind SID %0d", l, waiting.serial,
+                   sid_of_dtu(granted)));
+  endtask
+
+  // Compare the masked bits of a line's top LINE_STATUS
+  task automatic check_top_status(int l, int mask, int value, string what);
+    int status;
+    ring_read(0, 8 * l + 5, status);
+    check((status & mask) == value, $sformatf("line %0d top LINE_STATUS reads %0h %s", l,
+                                              status, what));
+  endtask
+
+  // Read the status three times while the DTU still waits
+  task automatic check_top_waiting(int l, int mask, int value, string what);
+    for (int i = 0; i < 3; i++) begin
+      wait_cycles(300);
+      check_top_status(l, mask, value, what);
+    end
+  endtask
+
+  // Check the SID of a DTU that waited through a disable
+  function automatic void check_waiting_sid(framer_dtu dtu, int sid);
+    if (!dtu.recovered) begin
+      fail($sformatf("line %0d DTU %0d, reached before the disable, never left the block",
+                     dtu.line, dtu.serial));
+    end else begin
+      check(dtu.sid == sid, $sformatf("line %0d DTU %0d, reached before the disable, has SID %0d, expected %0d",
+                                      dtu.line, dtu.serial, dtu.sid, sid));
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
   // Run: configuration
   // ---------------------------------------------------------------------------
 
@@ -2149,6 +2349,9 @@ module rsi_tb;
     int id_unused;
     int id_far;
     framer_dtu first;
+    framer_dtu granted;
+    framer_dtu waiting;
+    framer_dtu behind;
 
     power_up();
 
@@ -2213,13 +2416,60 @@ module rsi_tb;
     ring_write(0, 8 * 10, 0);
     ring_write(0, 8 * 10, 1);
     ring_flush();
-    line_check[10].restart_allowed = 1;
+    line_check[10].allow_restart(next_serial);
     wait_status(0, 8 * 10 + 5, 1, 1, 20.0, "line 10 active again after draining");
     wait_recovered(20.0);
     first = queue_dtu(10);
     wait_dtu_recovered(first, 10.0);
     check(first.sid == 1, $sformatf("line 10 counts on from SID %0d after it became active again",
                                     first.sid));
+
+    // Line 0 disabled at the top while its fourth DTU waits for credit. That DTU was reached,
+    // so it is still granted with SID 4, and the top reads drained only after it has been sent
+    note("line 0 disabled while a DTU waits for its grant");
+    settings[0] = setting(255, 16, 2, 4, 1, 1);
+    settings[1] = setting(255, 16, 2, 4, 1, 1);
+    setup_lines(settings, 16'h0003);
+    hold_waiting_dtu(0, granted, waiting);
+    behind = queue_dtu(1);
+    ring_write(0, 8 * 0, 0);
+    ring_flush();
+    top_enable[0] = 0;
+    check_top_waiting(0, 2, 0, "drained while a DTU waits for its grant");
+
+    // Finish the documented sequence, after which stream 0 carries nothing of line 0
+    map_stall[0] = 0;
+    wait_status(0, 8 * 0 + 5, 2, 2, 40.0, "line 0 top drain");
+    check(waiting.accepted, "line 0 top reads drained before its waiting DTU was granted");
+    ring_write(1, 8 * 0, 0);
+    ring_flush();
+    part_enable[0] = 0;
+    wait_status(1, 8 * 0 + 5, 2, 2, 40.0, "line 0 partition drain");
+    close_stream(0);
+    settings[0] = setting(100, 16, 4, 4, 1, 1);
+    write_line_config(0, settings[0]);
+    ring_flush();
+    wait_cycles(2000);
+    check_waiting_sid(waiting, 4);
+    wait_dtu_recovered(behind, 10.0);
+
+    // Disabled and enabled again while a DTU waits: the line stays inactive until that DTU has
+    // taken SID 4 of the old activation and been sent, and the new activation starts at SID 1
+    note("line 0 disabled and enabled again while a DTU waits for its grant");
+    enable_lines(16'h0001);
+    hold_waiting_dtu(0, granted, waiting);
+    ring_write(0, 8 * 0, 0);
+    ring_write(0, 8 * 0, 1);
+    ring_flush();
+    line_check[0].allow_restart(next_serial);
+    check_top_waiting(0, 2, 0, "drained while a DTU of its old activation waits for its grant");
+    map_stall[0] = 0;
+    wait_dtu_recovered(waiting, 20.0);
+    check_waiting_sid(waiting, 4);
+    wait_status(0, 8 * 0 + 5, 1, 1, 40.0, "line 0 active again");
+    first = queue_dtu(0);
+    wait_dtu_recovered(first, 10.0);
+    check(first.sid == 1, $sformatf("line 0 new activation starts at SID %0d", first.sid));
 
     // Unused addresses read 0 and ignore writes; a request past the last node comes back
     note("unused addresses, and a request past the last node");
@@ -2277,7 +2527,7 @@ module rsi_tb;
     for (int l = 0; l < 16; l++) begin
       if (windows[l] > 0) settings[l] = setting(64, 16, 1, windows[l], 1, 1);
     end
-    settings[6] = setting(2, 0, 1, 4, 1, 1);
+    settings[6] = setting(12, 0, 1, 4, 1, 1);
     setup_lines(settings, 16'h09df);
 
     // 1: each DTU granted while the one before is still being packed or sent, window of one
@@ -2366,8 +2616,8 @@ module rsi_tb;
           position_of(11, first.sid, 2) < position_of(11, second.sid, 1),
           "line 11: the next DTU left ahead of the replay");
 
-    // 6: two-byte DTUs of line 6 back to back, with RRC messages for line 6 and DTUs of
-    // other lines in between
+    // 6: DTUs of line 6 at the smallest size that the limits accept (Q x N = 12) back to
+    // back, with RRC messages for line 6 and DTUs of other lines in between
     note("queue model scenario 6: short DTUs with RRC messages");
     for (int i = 0; i < 48; i++) begin
       void'(queue_dtu(6));
@@ -2513,8 +2763,9 @@ module rsi_tb;
     // One Q=2 line per vector size, and lines at the limits of the configuration
     settings[0] = setting(vectors[0].n, vectors[0].r, 2, 8, 1, 1);
     settings[4] = setting(vectors[1].n, vectors[1].r, 2, 8, 1, 1);
+    // The wrap line has N = R + 2 in three codewords, the 12 bytes that Q x N must reach
     wrap_line = 2;
-    settings[2] = setting(4, 2, 1, 16, 1, 1);
+    settings[2] = setting(4, 2, 3, 16, 1, 1);
     settings[5] = setting(20, 0, 1, 7, 2, 1);
     settings[9] = setting(32, 16, 16, 16, 16, 1);
     settings[7] = setting(18, 16, 1, 8, 12, 31);
