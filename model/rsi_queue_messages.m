@@ -9,7 +9,8 @@ const
 
   -- Fault to reproduce: 0 none, 1 free before sent once, 2 ACK keeps a
   -- listed replay, 3 ACK frees a DTU still being written, 4 credit for a
-  -- listed replay, 5 written taken ahead of a replay's credit
+  -- listed replay, 5 written taken ahead of a replay's credit, 6 first
+  -- grant of an activation appended behind the last activation's entries
   FAULT : 0;
 
 type
@@ -53,6 +54,7 @@ type
     sid : sid_t;
     replay : boolean;
     after_commit : boolean;
+    first : boolean;
   end;
 
   replay_t : record
@@ -73,6 +75,7 @@ var
   -- arbiter, packer, transmit and partition
   active : array [line_t] of boolean;
   next_sid : array [line_t] of sid_t;
+  fresh : array [line_t] of boolean;
   credit : credit_t;
   packer : array [packer_index_t] of dtu_t;
   packer_count : packer_count_t;
@@ -214,7 +217,7 @@ begin
   trim(l);
 end;
 
-procedure send(s : slot_t; l : line_t; sid : sid_t; is_replay : boolean; after : boolean);
+procedure send(s : slot_t; l : line_t; sid : sid_t; is_replay : boolean; after : boolean; first : boolean);
 begin
   assert transmit_count <= CREDIT "transmit queue overflow";
   transmit[transmit_count].slot := s;
@@ -222,6 +225,7 @@ begin
   transmit[transmit_count].sid := sid;
   transmit[transmit_count].replay := is_replay;
   transmit[transmit_count].after_commit := after;
+  transmit[transmit_count].first := first;
   transmit_count := transmit_count + 1;
 end;
 
@@ -234,6 +238,7 @@ begin
     busy[l] := false;
     active[l] := true;
     next_sid[l] := 1;
+    fresh[l] := true;
     expect_sid[l] := 1;
     owed[l] := false;
   end;
@@ -274,7 +279,16 @@ ruleset l : line_t do
     packer[packer_count].sid := next_sid[l];
     packer[packer_count].replay := false;
     packer[packer_count].after_commit := owed[l];
+    packer[packer_count].first := fresh[l];
     packer_count := packer_count + 1;
+
+    -- the first grant of an activation releases the last one's entries
+    if fresh[l] & FAULT != 6 then
+      while window[l].count > 0 do
+        release(l, 0, false);
+      end;
+    end;
+    fresh[l] := false;
 
     -- age the oldest entry of a full window
     if window[l].count = window_size(l) then
@@ -328,7 +342,7 @@ begin
   slot[d.slot].data_line := d.line;
   slot[d.slot].data_sid := d.sid;
   slot[d.slot].written := true;
-  send(d.slot, d.line, d.sid, false, d.after_commit);
+  send(d.slot, d.line, d.sid, false, d.after_commit, d.first);
 end;
 
 -- Transmit engine sends the DTU at the head of the partition queue
@@ -366,6 +380,10 @@ begin
       end;
     end;
   else
+    -- SIDs start again with the first DTU of an activation
+    if d.first then
+      expect_sid[d.line] := d.sid;
+    end;
     assert d.sid = expect_sid[d.line] "order: new DTU out of SID order";
     assert !d.after_commit "order: new DTU ahead of a committed replay";
     expect_sid[d.line] := sid_next(d.sid);
@@ -483,7 +501,7 @@ begin
     end;
   end;
   if found then
-    send(replay.slot, replay.line, replay.sid, true, false);
+    send(replay.slot, replay.line, replay.sid, true, false, false);
   end;
   undefine replay;
   replay.valid := false;
@@ -505,13 +523,14 @@ ruleset l : line_t do
     release(l, 0, false);
   end;
 
+  -- The line may be enabled again before it has drained
   rule "enable"
-    !active[l] & forall s : slot_t do is_free(s) | slot[s].line != l end
+    !active[l]
   ==>
   begin
     active[l] := true;
     next_sid[l] := 1;
-    expect_sid[l] := 1;
+    fresh[l] := true;
   end;
 end;
 

@@ -14,10 +14,22 @@ const
   -- Check progress; the run that does sets CREDIT to 1 to stay within time
   PROGRESS : false;
 
+  -- Disable line 1. With RESTART it may be enabled again before it has
+  -- drained, and with STALE a DTU that reached the arbiter before the
+  -- enable may be granted after it. The run that does sets CREDIT to 1 and
+  -- takes the NACKs of line 0 out.
+  DISABLE : true;
+  RESTART : false;
+  STALE : true;
+  LINE0_MESSAGES : true;
+
   -- Fault to reproduce: 0 none, 1 free before sent once, 2 ACK keeps a
   -- listed replay, 3 ACK frees a DTU still being written, 4 credit for a
-  -- listed replay, 5 written ahead of credit and grant, 6 commit while
-  -- another commit is in the write stage, 7 no stall on the line
+  -- listed replay, 5 written ahead of RRC, credit and grant, 6 commit while
+  -- another commit is in the write stage, 7 the write stage's line read
+  -- from the tables without a stall, 8 first grant appended behind the
+  -- last activation's entries, 9 written taken while a first grant waits,
+  -- 10 the open grant's slot offered again
   FAULT : 0;
 
 type
@@ -36,7 +48,7 @@ type
   sent_count_t : 0..SENT_DEPTH;
   written_index_t : 0..WRITTEN_DEPTH-1;
   written_count_t : 0..WRITTEN_DEPTH;
-  event_t : enum { SENT, CREDIT_EVENT, GRANT, WRITTEN, RRC, RELEASE, COMMIT };
+  event_t : enum { SENT, RRC, CREDIT_EVENT, GRANT, WRITTEN, RELEASE, COMMIT };
   mask_t : array [pos_t] of boolean;
   act_t : 0..PULSES + MESSAGES - 1;
 
@@ -83,6 +95,7 @@ type
     line : line_t;
     sid : sid_t;
     slot : slot_t;
+    first : boolean;
   end;
 
   send_t : record
@@ -106,6 +119,7 @@ type
     sid : sid_t;
     replay : boolean;
     after_commit : boolean;
+    first : boolean;
   end;
 
   event_in_t : record
@@ -117,6 +131,7 @@ type
     line : line_t;
     sid : sid_t;
     after_commit : boolean;
+    first : boolean;
   end;
 
 var
@@ -144,6 +159,10 @@ var
   active : array [line_t] of boolean;
   just_disabled : array [line_t] of boolean;
   next_sid : array [line_t] of sid_t;
+  fresh : array [line_t] of boolean;
+  stale : array [line_t] of boolean;
+  stale_sid : array [line_t] of sid_t;
+  stale_first : array [line_t] of boolean;
   credit : credit_t;
   packer : array [packer_index_t] of dtu_t;
   packer_count : packer_count_t;
@@ -296,6 +315,64 @@ begin
   send.sid := sid;
 end;
 
+-- Read stage: the line state and window entry of the chosen event
+procedure read_event(take : boolean; event : event_t; eline : line_t; eslot : slot_t;
+                     var next_stage : stage_t);
+var st : line_state_t;
+var osid : sid_t;
+var found : boolean;
+begin
+  undefine next_stage;
+  next_stage.valid := take;
+  if !take then
+    return;
+  end;
+  st := lines[eline];
+  next_stage.event := event;
+  next_stage.line := eline;
+  next_stage.state := st;
+  next_stage.match := false;
+  next_stage.nack := false;
+  next_stage.age := false;
+  switch event
+  case SENT, WRITTEN, CREDIT_EVENT:
+    next_stage.slot := eslot;
+  case GRANT:
+    next_stage.age := st.count >= window_size(eline);
+    if next_stage.age then
+      next_stage.slot := row[eline][st.oldest];
+    end;
+  case RRC:
+    next_stage.nack := message.nack;
+    if st.count > 0 & message.sid != 0 then
+      osid := st.oldest_sid;
+      for p : pos_t do
+        if p < st.count & osid = message.sid & !next_stage.match then
+          next_stage.match := st.live[p];
+          next_stage.pos := p;
+        end;
+        osid := sid_next(osid);
+      end;
+    end;
+    if next_stage.match then
+      next_stage.slot := row[eline][phys(st.oldest, next_stage.pos)];
+    else
+      undefine next_stage.pos;
+    end;
+  case RELEASE:
+    next_stage.slot := row[eline][st.oldest];
+  case COMMIT:
+    found := false;
+    for p : pos_t do
+      if !found & st.listed[p] then
+        next_stage.pos := p;
+        found := true;
+      end;
+    end;
+    next_stage.slot := row[eline][phys(st.oldest, next_stage.pos)];
+  end;
+end;
+
 startstate
 begin
   for l : line_t do
@@ -312,6 +389,10 @@ begin
     active[l] := true;
     just_disabled[l] := false;
     next_sid[l] := 1;
+    fresh[l] := true;
+    stale[l] := false;
+    undefine stale_sid[l];
+    undefine stale_first[l];
     expect_sid[l] := 1;
     owed[l] := false;
   end;
@@ -372,7 +453,8 @@ ruleset act : act_t do
     (!act_bit(act, LINES + 1) | packer_count > 0) &
     (!act_bit(act, 2 * (LINES + 1)) | (transmit_count > 0 & sent_count < SENT_DEPTH)) &
     (!act_bit(act, 4 * (LINES + 1)) | (replay.valid & credit > 0)) &
-    (act_m(act) = MESSAGES | !message.valid)
+    (act_m(act) = MESSAGES | !message.valid) &
+    (act_m(act) >= MAXSID | LINE0_MESSAGES)
   ==>
   var g : 0..LINES;
   var w : boolean;
@@ -408,12 +490,13 @@ ruleset act : act_t do
     m := act_m(act);
     owed_before := owed;
     ----------------------------------------------------------------
-    -- free slot offer and drained flags, from the registers
-    -- a slot is offered only while the written queue has room for its DTU
+    -- free slot offer, from the registers. A slot is offered only while
+    -- the written queue has room for its DTU, and never the slot of the
+    -- open grant, which is still free until its append.
     offer := false;
-    if !free_valid & !grant.open & packer_count + written_count < WRITTEN_DEPTH then
+    if !free_valid & packer_count + written_count < WRITTEN_DEPTH then
       for j : slot_t do
-        if !offer & is_free(j) then
+        if !offer & is_free(j) & !(grant.open & grant.slot = j & FAULT != 10) then
           offer_slot := j;
           offer := true;
         end;
@@ -431,11 +514,19 @@ ruleset act : act_t do
       event := WRITTEN;
       eslot := written_fifo[0].slot;
       eline := written_fifo[0].line;
+    elsif message.valid then
+      event := RRC;
+      eline := message.line;
     elsif replay.pending then
       event := CREDIT_EVENT;
       eslot := replay.slot;
       eline := replay.line;
-    elsif grant.pending then
+    elsif grant.pending & grant.first & lines[grant.line].count > 0 & FAULT != 8 &
+          !(written_count > 0 & FAULT = 9) then
+      -- the first grant of an activation releases the old entries first
+      event := RELEASE;
+      eline := grant.line;
+    elsif grant.pending & !(written_count > 0 & FAULT = 9) then
       event := GRANT;
       eslot := grant.slot;
       eline := grant.line;
@@ -443,9 +534,6 @@ ruleset act : act_t do
       event := WRITTEN;
       eslot := written_fifo[0].slot;
       eline := written_fifo[0].line;
-    elsif message.valid then
-      event := RRC;
-      eline := message.line;
     elsif exists l : line_t do !active[l] & lines[l].count > 0 end then
       event := RELEASE;
       found := false;
@@ -477,58 +565,12 @@ ruleset act : act_t do
       end;
     end;
 
-    -- stall on the write stage's line
-    stall := take & stage.valid & stage.line = eline & FAULT != 7;
+    -- stall releases and commits on the write stage's line, since their
+    -- candidates come from the tables
+    stall := take & stage.valid & stage.line = eline & (event = RELEASE | event = COMMIT) & FAULT != 7;
     take := take & !stall;
-
-    -- read the line state and the window entry
-    undefine next_stage;
-    next_stage.valid := take;
-    if take then
-      st := lines[eline];
-      next_stage.event := event;
-      next_stage.line := eline;
-      next_stage.state := st;
-      next_stage.match := false;
-      next_stage.nack := false;
-      next_stage.age := false;
-      switch event
-      case SENT, WRITTEN, CREDIT_EVENT:
-        next_stage.slot := eslot;
-      case GRANT:
-        next_stage.age := st.count >= window_size(eline);
-        if next_stage.age then
-          next_stage.slot := row[eline][st.oldest];
-        end;
-      case RRC:
-        next_stage.nack := message.nack;
-        if st.count > 0 & message.sid != 0 then
-          osid := st.oldest_sid;
-          for p : pos_t do
-            if p < st.count & osid = message.sid & !next_stage.match then
-              next_stage.match := st.live[p];
-              next_stage.pos := p;
-            end;
-            osid := sid_next(osid);
-          end;
-        end;
-        if next_stage.match then
-          next_stage.slot := row[eline][phys(st.oldest, next_stage.pos)];
-        else
-          undefine next_stage.pos;
-        end;
-      case RELEASE:
-        next_stage.slot := row[eline][st.oldest];
-      case COMMIT:
-        found := false;
-        for p : pos_t do
-          if !found & st.listed[p] then
-            next_stage.pos := p;
-            found := true;
-          end;
-        end;
-        next_stage.slot := row[eline][phys(st.oldest, next_stage.pos)];
-      end;
+    if FAULT = 7 then
+      read_event(take, event, eline, eslot, next_stage);
     end;
 
     ----------------------------------------------------------------
@@ -543,8 +585,10 @@ ruleset act : act_t do
       transmit[transmit_count].sid := send.sid;
       if send.replay then
         transmit[transmit_count].after_commit := false;
+        transmit[transmit_count].first := false;
       else
         transmit[transmit_count].after_commit := granted[send.slot].after_commit;
+        transmit[transmit_count].first := granted[send.slot].first;
       end;
       transmit_count := transmit_count + 1;
     end;
@@ -698,6 +742,12 @@ ruleset act : act_t do
       lines[ws.line] := st;
     end;
 
+    -- read the line state and the window entry. Every event but a release
+    -- or commit reads the write stage's line as the write stage leaves it.
+    if FAULT != 7 then
+      read_event(take, event, eline, eslot, next_stage);
+    end;
+
     ----------------------------------------------------------------
     -- inputs taken in this cycle
     if take then
@@ -764,6 +814,10 @@ ruleset act : act_t do
           end;
         end;
       else
+        -- SIDs start again with the first DTU of an activation
+        if d.first then
+          expect_sid[d.line] := d.sid;
+        end;
         assert d.sid = expect_sid[d.line] "order: new DTU out of SID order";
         assert !d.after_commit "order: new DTU ahead of a committed replay";
         expect_sid[d.line] := sid_next(d.sid);
@@ -801,28 +855,43 @@ ruleset act : act_t do
       replay.pending := true;
     end;
 
-    -- arbiter grants a new DTU on the offered slot
+    -- arbiter grants a new DTU on the offered slot. A DTU that reached it
+    -- before the line was enabled again keeps the old SIDs, and the next
+    -- grant is the first of the activation.
     if g < LINES then
       assert !grant.open "grant while a grant is open";
+      if stale[g] then
+        sid := stale_sid[g];
+        grant.first := stale_first[g];
+        stale[g] := false;
+        undefine stale_sid[g];
+        undefine stale_first[g];
+      else
+        sid := next_sid[g];
+        grant.first := fresh[g];
+        fresh[g] := false;
+        next_sid[g] := sid_next(next_sid[g]);
+      end;
       credit := credit - 1;
       grant.pending := true;
       grant.open := true;
       grant.line := g;
-      grant.sid := next_sid[g];
+      grant.sid := sid;
       grant.slot := free_slot;
       granted[free_slot].line := g;
-      granted[free_slot].sid := next_sid[g];
+      granted[free_slot].sid := sid;
       granted[free_slot].after_commit := owed_before[g] & owed[g];
+      granted[free_slot].first := grant.first & RESTART;
       packer[packer_count].slot := free_slot;
       packer[packer_count].line := g;
-      packer[packer_count].sid := next_sid[g];
+      packer[packer_count].sid := sid;
       packer[packer_count].replay := false;
       packer[packer_count].after_commit := owed_before[g] & owed[g];
       packer_count := packer_count + 1;
-      next_sid[g] := sid_next(next_sid[g]);
       free_valid := false;
       undefine free_slot;
-    elsif offer then
+    elsif offer & !grant.pending then
+      -- offered once the last grant has been taken
       free_valid := true;
       free_slot := offer_slot;
     end;
@@ -847,23 +916,38 @@ ruleset act : act_t do
   end;
 end;
 
--- Line disable and enable at the ring node, for the line with the wider window
-ruleset l : line_t do
+-- Line disable and enable at the ring node, for the line with the wider
+-- window. The line may be enabled again before it has drained, with or
+-- without a DTU that reached the arbiter before the enable. That DTU keeps
+-- the SID and first flag of the activation that it reached.
+ruleset l : line_t; late : boolean do
   rule "disable"
-    l = LINES - 1 & active[l]
+    DISABLE & l = LINES - 1 & active[l] & !late
   ==>
   begin
     active[l] := false;
     just_disabled[l] := true;
+    stale[l] := false;
+    undefine stale_sid[l];
+    undefine stale_first[l];
   end;
 
   rule "enable"
-    !active[l] & lines[l].owned = 0 & !(grant.open & grant.line = l)
+    !active[l] & (!late | STALE & RESTART) &
+    (RESTART | lines[l].owned = 0 & !(grant.open & grant.line = l))
   ==>
   begin
     active[l] := true;
+    stale[l] := late;
+    if late then
+      stale_sid[l] := next_sid[l];
+      stale_first[l] := fresh[l];
+    end;
     next_sid[l] := 1;
-    expect_sid[l] := 1;
+    fresh[l] := true;
+    if !RESTART then
+      expect_sid[l] := 1;
+    end;
   end;
 end;
 
