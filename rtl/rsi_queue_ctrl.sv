@@ -557,16 +557,35 @@ module rsi_queue_ctrl
     end
   end
 
-  // Message's entry in the new row
-  logic [7:0] moved_rrc_pos;
+  // Message's entry in the new row. Trimming moves the oldest entry and
+  // its SID together, so the message is placed against the write stage's
+  // own oldest SID, which keeps the trim and the SID step off this path.
+  // Only a grant into an empty window starts a row with a new SID.
+  logic [7:0] placed_pos;
+  logic [MAX_WINDOW:0] placed_live;
+  logic fresh_row;
+  pos_t moved_rrc_pos;
   logic moved_rrc_match;
   pos_t moved_rrc_entry;
   logic rrc_forward;
 
-  assign moved_rrc_pos = sid_position(rrc_msg_sid, moved_sid);
-  assign moved_rrc_match = rrc_msg_sid != '0 && moved_rrc_pos < 8'(moved_count) &&
-                           moved_live[moved_rrc_pos[POS_BITS-1:0]];
-  assign moved_rrc_entry = trimmed_oldest + moved_rrc_pos[POS_BITS-1:0];
+  assign placed_pos = sid_position(rrc_msg_sid, ws_sid);
+  assign placed_live = {1'b0, live_dropped} | (append ? (MAX_WINDOW + 1)'(1) << ws_count : '0);
+  assign fresh_row = append && trimmed_count == '0;
+
+  always_comb begin
+    if (fresh_row) begin
+      moved_rrc_match = rrc_msg_sid == grant_sid_q;
+      moved_rrc_entry = tail_entry;
+      moved_rrc_pos = '0;
+    end else begin
+      moved_rrc_match = rrc_msg_sid != '0 && placed_pos < 8'(ws_count) + 8'(append) &&
+                        placed_live[placed_pos[POS_BITS:0]];
+      moved_rrc_entry = ws_oldest + placed_pos[POS_BITS-1:0];
+      moved_rrc_pos = placed_pos[POS_BITS-1:0] - (trim ? skip : '0);
+    end
+  end
+
   assign rrc_forward = ws_valid && ws_line == rrc_msg_line && !unheld;
 
   // Window entry of the event
@@ -586,7 +605,7 @@ module rsi_queue_ctrl
   always_comb begin
     read_pos = '0;
     if (pick_event == EVENT_RRC) begin
-      read_pos = rrc_forward ? moved_rrc_pos[POS_BITS-1:0] : rrc_pos[POS_BITS-1:0];
+      read_pos = rrc_forward ? moved_rrc_pos : rrc_pos[POS_BITS-1:0];
     end else if (pick_event == EVENT_COMMIT) begin
       read_pos = lowest_16(win_listed[pick_line]);
     end
