@@ -44,6 +44,10 @@ Port                        Dir  Width  Clock       Meaning
 ``scan_out``                out  20     scan_clk    chain outputs
 ==========================  ===  =====  ==========  ==========================================
 
+Counting the cycle in which ``align`` is high as 0, no port moves a word or
+message before the edge that ends cycle 7, and from the edge that ends cycle
+11 ``rrc_valid`` is taken and ``fr_ready`` is no longer held low.
+
 Mapper stream ``K`` comes from partition ``K`` and carries lines ``K``,
 ``K + 4``, ``K + 8`` and ``K + 12`` as local lines 0 to 3. Chains 4 to 19 are
 partition ``(i - 4) div 4``, chain ``(i - 4) mod 4``.
@@ -97,7 +101,15 @@ The ingress counts bytes by the line's configuration:
   the DTU's length are dropped up to and including ``fr_eop``.
 * A DTU for a line that is not active when the ingress reaches its first
   word is dropped whole, and takes no SID. Once reached, the DTU is granted
-  even if its line becomes inactive before the grant.
+  even if its line becomes inactive before the grant, and it takes the next
+  SID of the activation in which it was reached. A dropped DTU counts once,
+  whatever its length and ``fr_eop``.
+* The ingress reaches a DTU when it looks up the line of its first word,
+  which it does only after every earlier DTU has been taken for its grant,
+  so this can be long after the port took that word.
+* A DTU of fewer than 12 bytes (``Q x N``) is dropped and counted, as every
+  DTU outside the limits of *RSI block specification*, section Limits of
+  the line configuration.
 * A DTU whose last needed word carries no ``fr_eop`` counts as cut, also when
   the next word is a new ``fr_sop``. A stray word outside a DTU is dropped
   and not counted.
@@ -132,7 +144,9 @@ Case                                                   Outcome
 =====================================================  ==============================================
 ACK and NACK for one SID in consecutive messages       In arrival order. ACK first: the NACK finds the
                                                        SID not held and is counted. NACK first: a
-                                                       replay is listed, then the ACK cancels it.
+                                                       replay is listed. An ACK in the next clk_div4
+                                                       cycle cancels it; a later ACK may find it
+                                                       committed, and the replay is then sent.
 Two NACKs for one SID                                  One replay. The second NACK changes nothing and
                                                        is not counted.
 NACK for a DTU that is aged out in the same cycle      Events are serial. If the grant that ages it is
@@ -162,9 +176,10 @@ Mapper streams
 and while the partition has no active line and no staged data DTU. Staged
 data DTUs of a line that has become inactive are still sent, because they
 hold credit. Otherwise the partition sends
-data and idle DTUs back to back, and ``mapK_valid`` falls only when the
-interleaver has no word ready. A word stays on the port until the edge at
-which ``mapK_ready`` is high. The byte stream of each local line, taken over
+data and idle DTUs back to back, one word at every clk_div4 edge at which
+``mapK_ready`` is high. While ``mapK_ready`` is high, ``mapK_valid`` falls
+only when a data DTU being sent waits for its next staging entry. A word
+stays on the port until the edge at which ``mapK_ready`` is high. The byte stream of each local line, taken over
 its data and idle DTUs, is the line's interleaved stream:
 
 * Byte ``k`` of the line's stream since the line became active enters branch
@@ -197,8 +212,12 @@ partitions 0 to 3, and leave at ``ring_out_*``. A node that receives a
 request with node field 0 executes it and forwards a response: the same
 header with bit 15 set and node 0, and the written data or the read value.
 A node forwards other requests with the node field less one, and forwards
-responses unchanged. Each node adds two clk_ring cycles of latency. Reads of
-unused addresses return 0, and writes to them are ignored.
+responses unchanged. A frame takes 11 clk_ring cycles from ``ring_in_*`` to
+``ring_out_*``: two for each of the five nodes and one for the top's output
+port register. Reads of unused addresses return 0, and writes to them are
+ignored. Bits outside a register's fields read 0 and are not stored. A write
+response carries the request's data word, and the data word of a read
+request is ignored.
 
 Top registers (node 0)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -256,7 +275,8 @@ Enabling and reconfiguring a line
 4. Write ``LINE_CTRL`` = 1 at the partition, then at the top.
 
 A line becomes active at each level when its enable is set and it is drained
-there. The top drains a line once it owns no slot. The partition drains a
+there. The top drains a line once it owns no slot and no DTU of the line
+has been reached by the ingress without being granted. The partition drains a
 line once it has no staged entry, no DTU of the line being fed to its
 interleaver, and no byte waiting to enter it. Bytes already inside the
 interleaver and the output register may still be leaving. Step 1

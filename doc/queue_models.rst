@@ -138,6 +138,7 @@ Window span
   released, the oldest pointer skips every released entry behind it in the
   same event. Ageing happens when ``count`` reaches the line's window, so
   released entries inside the range count against the window.
+  *RSI block specification*, section Slot life, states this rule.
 
 Event priority
   The controller takes events in this order: ``sent``, credit for a replay,

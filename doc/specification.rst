@@ -78,10 +78,10 @@ Limits of the line configuration
 Each line is configured at both levels. The top holds ``N``, ``R``, ``Q`` and
 the window, the partition ``N``, ``Q`` and the interleaver's branch count
 ``I`` and depth ``M``. Software must write the same ``N`` and ``Q`` at both
-levels. The ingress drops every DTU of a line whose ``R``, ``N`` or
-``Q x ceil(N/32)`` lies outside the limits below, and counts each as a framing
-error, because one such DTU at the head of the shared FIFO would otherwise
-stop every line. The interleaver values are not checked, and a partition line
+levels. The ingress drops every DTU of a line whose ``R``, ``N``, ``Q x N``
+or ``Q x ceil(N/32)`` lies outside the limits below, and counts each as a
+framing error, because one such DTU at the head of the shared FIFO would
+otherwise stop every line. The interleaver values are not checked, and a partition line
 enabled outside their limits gives undefined data on its own stream only.
 
 =====================  =====================  ====================================
@@ -89,6 +89,7 @@ Value                  Range                  Reason
 =====================  =====================  ====================================
 ``R``                  0 to 16                encoder parity registers
 ``N``                  ``R + 2`` to 255       at least the SID and one more byte
+``Q x N``              at least 12            three queue events per DTU
 ``Q``                  1 to 16                4-bit field, value 0 reads as 16
 ``Q x ceil(N/32)``     1 to 16                one slot, and at most STAGE_DEPTH
 window                 1 to 16                window table row
@@ -99,6 +100,11 @@ window                 1 to 16                window table row
 
 The sum of the windows of all active lines must leave the spare slots derived
 under *Retransmission queue*.
+
+A DTU must last at least 12 clk_core cycles. The queue controller takes
+three events for it (``grant``, ``written`` and ``sent``) at one per clk_div2
+cycle, and RRC messages at one per clk_div4 cycle can take half of those
+cycles, so a shorter DTU could not keep the encoder at full rate.
 
 Rates and the full-rate condition
 ---------------------------------
@@ -170,13 +176,15 @@ Slot life
 ~~~~~~~~~
 
 A slot is taken from the free list when a new DTU is granted, together with
-the line's next SID. It is then in the line's window. The window holds, in
-SID order, every DTU of the line that has been granted and neither
-acknowledged nor released. The events on a slot are:
+the line's next SID, and enters the line's window. The window is the SID
+range from the line's oldest live entry to its newest grant. An
+acknowledged entry inside the range still counts, and a grant that would
+make the range longer than ``window`` first releases the oldest entry
+(ageing). The events on a slot are:
 
 ``grant``
   The slot leaves the free list and enters the tail of its line's window.
-  If the window already holds ``window`` entries, the oldest entry is
+  If the range would then be longer than ``window``, the oldest entry is
   released first (ageing).
 ``written``
   The packer has written the DTU's last word. The DTU is then queued for its
@@ -240,7 +248,8 @@ When a line is disabled at the top, the controller releases every entry of
 its window and cancels its listed replays. Committed replays are sent. Slots
 are freed by the rule above, so a disabled line drains its slots as its last
 DTUs are written and sent. The top reports the line as drained when it owns
-no slot. This keeps the slots of a disabled or reconfigured line from
+no slot and no DTU of the line has been reached by the ingress without
+being granted. This keeps the slots of a disabled or reconfigured line from
 accumulating (*Design review*, case 12).
 
 Queue controller pipeline
@@ -374,12 +383,18 @@ high and the line is drained at that level. In that cycle the core-side copy
 is loaded from the ring-side registers, which are stable because the ring
 node ignores writes to the configuration of a line whose enable is set. A
 line becomes inactive when its synchronized enable falls, and the units
-take this at the next DTU boundary. The SID counter of a top line restarts at
-1 each time the line becomes active. Each interleaver branch of a partition
+take this at the next DTU boundary. The SID sequence of a top line restarts
+at 1 with the first DTU reached after the line becomes active. A DTU reached
+earlier keeps the sequence of its own activation, and the queue controller
+releases the entries of the earlier activation before it takes the first
+grant of the new one. Each interleaver branch of a partition
 line gives zero bytes until it has been filled once after the line became
-active, so the memory needs no clearing. Status bits cross back to clk_ring through
-two-stage synchronizers, and the unmatched-message counter crosses as a Gray
-code.
+active, so the memory needs no clearing. Status bits cross back to clk_ring
+through two-stage synchronizers. The unmatched-message and framing error
+counters cross as Gray codes. Each steps by at most one per cycle of its
+clock, and ``set_max_delay`` bounds every bit to its synchronizer at 1,600 ps
+(clk_div2) and 800 ps (clk_core), so the skew between the bits stays below
+the interval between changes.
 
 Ports are listed in *RSI block interface*. Crossings from and to clk_ring
 are bounded by ``set_max_delay -ignore_clock_latency`` with

@@ -85,7 +85,14 @@ Signal                  Width  From                Meaning
 ``head_valid``          1      ingress             a DTU of an active line waits at the
                                                    head, with its first word unpacked
 ``head_line``           4      ingress             its line
-``start``               1      arbiter             pulse: emit the head DTU
+``head_first``          1      ingress             it is the first DTU reached in this
+                                                   activation of its line
+``head_take``           1      arbiter             the arbiter takes the head
+``lines_reached``       16     ingress             lines with a DTU between its look-up
+                                                   and ``head_take``
+``lines_waiting``       16     arbiter             lines with a taken DTU not yet seen
+                                                   granted by the queue controller
+``start``               1      arbiter             pulse: emit the oldest taken DTU
 ``start_sid``           8      arbiter             SID for its first byte
 ``msg_valid``           1      ingress             message byte valid
 ``msg_byte``            8      ingress             message byte
@@ -93,7 +100,12 @@ Signal                  Width  From                Meaning
 ======================  =====  ==================  ====================================
 
 The ingress emits exactly ``Q x K`` bytes after ``start``, the first being the
-SID. ``head_valid`` stays low from ``start`` until the next DTU is at the head.
+SID. ``head_valid`` stays low from ``head_take`` until the next DTU is at the
+head. The ingress keeps the fetch data of up to two taken DTUs, one waiting
+for its grant and one granted and waiting for the encoder, so the search for
+the next head runs while the current DTU waits and is encoded. The top's
+drained status of a line is the queue controller's ``line_drained`` with
+``lines_reached`` and ``lines_waiting`` removed.
 
 Arbiter to encoder (clk_core): ``enc_start`` (pulse), ``enc_line[3:0]``,
 ``enc_n[7:0]``, ``enc_r[4:0]``, ``enc_q[4:0]``, ``enc_slot[6:0]``, and from the
@@ -128,6 +140,7 @@ Signal                Width  From       Meaning
 ``grant_line``        4      arbiter
 ``grant_sid``         8      arbiter
 ``grant_words``       5      arbiter    ``Q x ceil(N/32)``, 1 to 16
+``grant_first``       1      arbiter    first grant of the line's activation
 ``replay_valid``      1      queue      a committed replay waits for credit
 ``replay_line``       4      queue
 ``replay_words``      5      queue
