@@ -408,24 +408,37 @@ message's entry, the first listed entry for a commit, or the oldest entry),
 so that the late line choice selects only seven bits. The registers and
 their next-state functions are meant to be unchanged.
 
-``scripts/prove_window_read.sh`` proves that: it reads
-``rtl/rsi_queue_ctrl.sv`` at commit ``5b79b1b``, the serial read, and the
-module of the working tree, and runs Yosys ``equiv_make``, ``equiv_simple``
-and ``equiv_induct`` on them, register for register. A copy that the script
-writes with the commit entry's first listed position left out must fail,
-and does.
+``scripts/prove_window_read.sh`` proves that the parallel read gives the
+same registers as a serial read of the same module. It copies
+``rtl/rsi_queue_ctrl.sv`` into its output folder and applies
+``tests/formal/window_read_serial.patch`` to the copy. In the patched copy
+only the chosen line works out its entry, by the same rule but from its own
+row, and its slot is then read from ``win_slot[pick_line]``. The forwarded
+row of the write stage is read as in the RTL, because only the table read
+is under test. Yosys matches the two modules register for register with
+``equiv_make`` and proves them with ``equiv_simple`` and ``equiv_induct``.
 
-==========================  =================  ===================================
+The patch must apply without fuzz, and the script stops with a failure
+before any proof if it does not. You renew the patch only when the read
+stage around ``line_slot`` or ``read_entry_slot`` changes. A second copy,
+which the script writes with the commit entry's first listed position left
+out, must fail.
+
+==========================  =================  ===========================================
 Module                      Expected           Result
-==========================  =================  ===================================
-Working tree                equivalent         PASS, 4,193 of 4,193 cells proven
-Commit offset left out      a difference       FAIL, 7 cells unproven
-==========================  =================  ===================================
+==========================  =================  ===========================================
+Working tree                equivalent         PASS, 4,495 of 4,495 cells proven, 111 s
+Commit offset left out      a difference       FAIL, 7 cells unproven, 631 s
+==========================  =================  ===========================================
 
-The two proofs took 4 min 40 s together. The same script, run once on a
-scratch clone whose RTL read a grant's or release's slot at the message's
-entry instead of the oldest, reported that clone's module as not equivalent
-and ended with a failure. CI runs the script.
+Note that a failure of ``equiv_induct`` is not a counterexample from reset.
+The seven unproven cells of the second copy are the bits of
+``read_entry_slot``, which differ in a state that the four induction steps
+allow but that the proof does not show to be reachable. A copy run once by
+hand against the same reference, in which every event other than a message
+or a commit read the message's entry instead of the oldest, failed in the
+same way in 249 s. A timeout or an unproven cell in the first proof fails
+the script as well. CI runs the script.
 
 Results
 ~~~~~~~

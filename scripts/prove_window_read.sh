@@ -1,29 +1,28 @@
 #!/usr/bin/env bash
-# Queue controller: the parallel window read against the serial one
-#
-# The window read of rtl/rsi_queue_ctrl.sv lets every line select its own
-# entry ahead of the line choice. This proves the module equivalent to its
-# form at REFERENCE (default 5b79b1b, the serial read), register for
-# register, with Yosys equiv_simple and equiv_induct. A copy whose commit
-# entry leaves out the first listed position must not prove, which shows
-# that the proof can fail.
+# Window read proof of the queue controller
 set -u
 cd "$(dirname "$0")/.."
 
-reference=${REFERENCE:-5b79b1b}
 out=${OUT:-build/formal/window_read}
 timeout_s=${PROOF_TIMEOUT:-1800}
 mkdir -p "$out"
 passed=0
 failed=0
 
-if ! git show "$reference:rtl/rsi_queue_ctrl.sv" >"$out/reference.sv" 2>"$out/git.log"; then
-  echo "window read: cannot read rtl/rsi_queue_ctrl.sv at $reference (see $out/git.log)"
+# Write the serial read from the working tree's RTL
+# The patch must apply without fuzz, because a shifted hunk could leave the
+# parallel read in the reference and prove the module against itself.
+serial_patch=tests/formal/window_read_serial.patch
+cp rtl/rsi_queue_ctrl.sv "$out/serial.sv"
+echo "window read: applying $serial_patch"
+if ! patch --fuzz=0 --forward --no-backup-if-mismatch --reject-file=- \
+    "$out/serial.sv" "$serial_patch" >"$out/patch.log" 2>&1; then
+  echo "window read: $serial_patch does not apply to rtl/rsi_queue_ctrl.sv (see $out/patch.log)"
   echo "window read: 0 passed, 1 failed"
   exit 1
 fi
 
-# The wrong copy, written only if the commit entry is found exactly once
+# Write the wrong copy, whose commit entry leaves out the first listed position
 selection="line_entry[line] = win_oldest[line] + lowest_16(win_listed[line]);"
 found=$(grep -cF "$selection" rtl/rsi_queue_ctrl.sv)
 if [ "$found" -ne 1 ]; then
@@ -39,7 +38,7 @@ prove() {
   local name=$1 file=$2 expected=$3
   local script=$out/$name.ys log=$out/$name.log
   {
-    for side in gold:$out/reference.sv gate:$file; do
+    for side in gold:$out/serial.sv gate:$file; do
       echo "read_slang rtl/rsi_pkg.sv ${side#*:} --top rsi_queue_ctrl"
       echo "hierarchy -top rsi_queue_ctrl"
       echo "proc; chformal -remove; opt_clean; memory -nomap; memory_map; opt -fast"
@@ -54,7 +53,8 @@ prove() {
     echo "equiv_induct"
     echo "equiv_status -assert"
   } >"$script"
-  local result
+  local result start=$SECONDS
+  echo "window read: proving $name"
   timeout "$timeout_s" yosys -q -l "$log" "$script" >/dev/null 2>&1
   local rc=$?
   if [ $rc -eq 0 ] && grep -q "Equivalence successfully proven" "$log"; then
@@ -69,10 +69,10 @@ prove() {
   local line
   line=$(grep -E "Of those cells|unproven \\\$equiv cells" "$log" | tail -n 1 | sed 's/^ *//')
   if [ "$result" = "$expected" ]; then
-    echo "window read: $name $result as expected ($line)"
+    echo "window read: $name $result as expected ($line, $((SECONDS - start)) s)"
     passed=$((passed + 1))
   else
-    echo "window read: $name gave $result, expected $expected ($line; see $log)"
+    echo "window read: $name gave $result, expected $expected ($line, $((SECONDS - start)) s; see $log)"
     failed=$((failed + 1))
   fi
 }

@@ -223,7 +223,7 @@ need Debian's `rumur`.
 | `make pin-order-check` | the pin tables of the integration notes against the routed levels and the pin scripts |
 | `scripts/clock_budget.sh ODB SDC [SPEF]` | arrival at every point of the top's tree and every branch's sinks, at SS and FF without derate |
 | `scripts/exit_criteria.sh` | the exit-criteria record (`runs/exit_criteria.rst`): insertion, skew and ratio-crossing skew from the sign-off parasitics, and the divider phase bench |
-| `scripts/prove_window_read.sh` | the queue controller's window read against its serial form at `5b79b1b`, register for register, and a wrong copy that must fail |
+| `scripts/prove_window_read.sh` | the queue controller's parallel window read against a serial read of the same RTL (`tests/formal/window_read_serial.patch`), register for register, and a wrong copy that must fail |
 | `scripts/model_vs_flat.sh` | the partition's timing models against flat timing of its boundary paths |
 | `make own-checks` | the project's own checks of the routed levels: SLVT share per level and overall, utilization, outlines, channels and pins as placed, routing layers, supply feed points, phase, four-state and scan shift simulations, flat timing and clock trees |
 | `make rsi_line_group-views`, `make rsi_top-gds` | each level's flow up to its views or GDS, stage by stage (`flow/flow.mk`) |
