@@ -184,3 +184,43 @@ runs are those of *RSI verification plan*.
      - medium
      - The counters also load 0 in the last cycle of the reset.
      - Four-state simulation (``make xprop``), cold start at both levels.
+   * - 22
+     - Events of one line stalled each other in the queue controller, so RRC
+       messages at one per clk_div4 cycle overflowed the decoder's FIFO while
+       DTUs of that line flowed, grants came every 5 clk_div2 cycles at best,
+       and a line enabled again while it drained appended SID 1 behind its
+       old entries.
+     - high
+     - The write stage's new row is forwarded, RRC messages follow ``sent``,
+       the next slot is offered once a grant is taken, and a ``grant_first``
+       grant first releases the earlier activation's entries.
+     - Queue controller unit bench, pipeline model runs ``offer`` and
+       ``restart`` and fault variants 8 to 10, bench run ``replay``.
+   * - 23
+     - A DTU reached by the ingress and waiting for credit when its line was
+       disabled did not hold the top's drained status, and it was granted
+       with SID 1, so it could reach a partition line after both levels read
+       drained.
+     - high
+     - The top is drained only when no DTU of the line is reached and not
+       yet granted, and the SID sequence restarts with the first DTU reached
+       in an activation.
+     - Front unit bench, bench runs ``config`` and ``resets``.
+   * - 24
+     - The ingress searched for the next DTU only after the current one
+       started, so DTUs shorter than about 14 bytes could not run at full
+       rate, and the queue controller's three events per DTU bound the rate
+       at one DTU per six clk_core cycles.
+     - medium
+     - The head search runs ahead through a queue of two taken heads, and the
+       smallest accepted DTU is 12 bytes, the length that the queue
+       controller's event rate needs with RRC messages at their peak.
+     - Front unit bench, bench run ``workload +deep``.
+   * - 25
+     - The framing error counter could step by two in one cycle, so its Gray
+       code could change in two bits at once, and its crossing to clk_ring was
+       bounded at 2 ns, twice the interval at which it can change.
+     - medium
+     - The counter steps by one per cycle, and each Gray-coded bus is bounded
+       to its synchronizer below its change interval (800 and 1,600 ps).
+     - Front unit bench, top timing in ``func`` mode.

@@ -141,22 +141,35 @@ Window span
   *RSI block specification*, section Slot life, states this rule.
 
 Event priority
-  The controller takes events in this order: ``sent``, credit for a replay,
-  ``grant``, ``written``, RRC message, release of a disabled line's entry,
-  commit. The specification puts ``written`` second. With that order, a
-  ``written`` event can be taken before the grant of its own slot (fault 5
-  of the pipeline model), and a new DTU granted after a commit can be
-  written and sent before the replay's credit event (fault 5 of the
-  message model).
+  The controller takes events in this order: ``sent``, RRC message, credit
+  for a replay, ``grant``, ``written``, release of a disabled line's entry,
+  commit. With ``written`` ahead of credit and grant, a ``written`` event can
+  be taken before the grant of its own slot (fault 5 of the pipeline model),
+  and a new DTU granted after a commit can be written and sent before the
+  replay's credit event (fault 5 of the message model).
 
-Stall
-  A stalled event leaves the read stage empty for one cycle, and no other
-  event is taken in its place. Only the line is compared. A ``sent`` event
-  carries its line from transmit, and a ``written`` event takes the line of
-  the oldest grant that has not been written, because the packer finishes
-  DTUs in grant order. Two events on one slot are therefore always on one
-  line. Without the stall, a ``written`` event right behind the grant of its
-  DTU reads the line before the grant has written it (fault 7).
+Forwarding and stall
+  An event on the line in the write stage reads that stage's new row. Only a
+  release or a commit on that line is stalled, which leaves the read stage
+  empty for one cycle. Only the line is compared. A ``sent`` event carries
+  its line from transmit, and a ``written`` event takes the line of the
+  oldest grant that has not been written, because the packer finishes DTUs
+  in grant order. Two events on one slot are therefore always on one line.
+  Without the forwarding or the stall, an event right behind another on its
+  line reads the row before the first has written it (fault 7).
+
+Restart
+  A line enabled again before its window is empty still holds entries of
+  its earlier activation. A grant with ``grant_first`` releases them before
+  it is appended, so that the window's SIDs stay in sequence (fault 6 of the
+  message model, fault 8 of the pipeline model). No ``written`` event is
+  taken while such a grant waits, because it may be for the waiting grant's
+  slot (fault 9).
+
+Early offer
+  The next free slot is offered once the last grant has been taken into the
+  pipeline. The slot of that grant is still free until its append, so it is
+  left out of the offer (fault 10).
 
 Commit interlock
   The replay handshake is one register for all lines, so a commit is not
@@ -184,7 +197,9 @@ Spare slots
   ``127 - 4 x STAGE_DEPTH / E`` rather than ``128 - 4 x STAGE_DEPTH / E``.
 
 Drained
-  A line is drained when it owns no slot and no grant of it is open.
+  The controller reports a line drained when it owns no slot and no grant of
+  it is open. The top also waits until no DTU of the line is reached by the
+  ingress and not yet granted, which the models do not include.
 
 Counterexample scenarios
 ------------------------

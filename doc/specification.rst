@@ -204,7 +204,8 @@ make the range longer than ``window`` first releases the oldest entry
   disable can cancel it or free its slot. Only a committed replay asks the
   arbiter for credit (*Design review*, case 14).
 ``release``
-  Ageing, an ACK, or the line's disable removes the entry from the window.
+  Ageing, an ACK, the line's disable or the first grant of its next
+  activation removes the entry from the window.
 
 A DTU is *held* while it is in its line's window, fully written and sent once.
 An ACK or NACK for a SID that is not held (unknown, aged out, or not yet fully
@@ -250,37 +251,45 @@ are freed by the rule above, so a disabled line drains its slots as its last
 DTUs are written and sent. The top reports the line as drained when it owns
 no slot and no DTU of the line has been reached by the ingress without
 being granted. This keeps the slots of a disabled or reconfigured line from
-accumulating (*Design review*, case 12).
+accumulating (*Design review*, case 12). If the line is enabled again before
+its window is empty, the first grant of the new activation releases the
+remaining entries in the same way.
 
 Queue controller pipeline
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``rsi_queue_ctrl`` runs on clk_div2 and processes one event per cycle in two
+``rsi_queue_ctrl`` runs on clk_div2 and takes one event per cycle in two
 stages:
 
 1. *Read*: the event arbiter picks one event by fixed priority: ``sent``,
-   credit for a replay, ``grant``, ``written``, RRC message, release of a
+   RRC message, credit for a replay, ``grant``, ``written``, release of a
    disabled line's entry, commit. The stage reads the line's window row into
-   pipeline registers.
+   pipeline registers, or the write stage's new row when the event is on
+   the line in the write stage.
 2. *Write*: the stage reads the slot flags that the event touches,
    computes the new row and flags, writes them back, frees a slot that has
    just met the free rule, and issues the outputs of the event.
 
-An event whose line equals that of the event in the write stage is stalled
-for one cycle, and the read stage stays empty in that cycle. There are no
-bypasses. Two events on one slot are always on one line, and slot flags are
-read and written only in the write stage, so comparing lines is enough.
-``grant`` comes before ``written`` so that a ``written`` event can never pass
-the grant of its own slot. ``sent`` events carry their line from the
-transmit engine, and ``written`` events take theirs from a 2-deep queue of
-granted lines, because DTUs are written in grant order. The line enables and
-windows are registered on clk_div2 at the controller's input, so a line
-disable is taken one clk_div2 cycle later. No replay is committed while another commit is in the write
-stage or a committed replay waits for credit. The controller offers a free
-slot only while fewer than two granted DTUs wait for their ``written``
-event, which bounds its written queue for lines of very short DTUs. The
-message and pipeline models in ``model/`` check this scheme (see *Queue
-models*).
+Only a release or a commit on the line in the write stage waits one cycle,
+because its candidates are found from the tables. Two events on one slot
+are always on one line, and slot flags are read and written only in the
+write stage, so forwarding the row is enough. ``grant`` comes before
+``written`` so that a ``written`` event can never pass the grant of its own
+slot. RRC messages come right after ``sent`` events, which arrive at most
+one per cycle, so the decoder's 8-deep FIFO never overflows at one message
+per clk_div4 cycle. ``sent`` events carry their line from the transmit
+engine, and ``written`` events take theirs from a 4-deep queue of granted
+lines, because DTUs are written in grant order. A grant with
+``grant_first`` whose window still holds entries of the line's earlier
+activation releases them first, one per event, and no ``written`` event is
+taken meanwhile. The line enables and windows are registered on clk_div2 at
+the controller's input, so a line disable is taken one clk_div2 cycle later.
+No replay is committed while another commit is in the write stage or a
+committed replay waits for credit. The next free slot is offered as soon as
+the last grant has been taken, never that grant's slot, and only while fewer
+than four granted DTUs wait for their ``written`` event, which bounds the
+written queue for lines of very short DTUs. The message and pipeline models
+in ``model/`` check this scheme (see *Queue models*).
 
 Clocks
 ------

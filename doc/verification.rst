@@ -405,7 +405,8 @@ line choice through the selection of the line's row and then of the entry,
 took 2.22 ns of data for the 2 ns of clk_div2 (sign-off 03). The RTL now
 lets every line select its own entry for the event being chosen (the
 message's entry, the first listed entry for a commit, or the oldest entry),
-so that the late line choice selects only seven bits. The registers and
+so that the late line choice selects only seven bits. The line in the write stage selects the entry of its new row in the same
+way, so the forwarded slot needs no row select of its own. The registers and
 their next-state functions are meant to be unchanged.
 
 ``scripts/prove_window_read.sh`` proves that the parallel read gives the
@@ -414,13 +415,15 @@ same registers as a serial read of the same module. It copies
 ``tests/formal/window_read_serial.patch`` to the copy. In the patched copy
 only the chosen line works out its entry, by the same rule but from its own
 row, and its slot is then read from ``win_slot[pick_line]``. The forwarded
-row of the write stage is read as in the RTL, because only the table read
-is under test. Yosys matches the two modules register for register with
+slot is read through a row select of the write stage's line, every entry of
+its new row first and then the entry, so the proof also covers the
+forwarded entry that the RTL reads through the per-line selection. Yosys matches the two modules register for register with
 ``equiv_make`` and proves them with ``equiv_simple`` and ``equiv_induct``.
 
 The patch must apply without fuzz, and the script stops with a failure
 before any proof if it does not. You renew the patch only when the read
-stage around ``line_slot`` or ``read_entry_slot`` changes. A second copy,
+stage around ``line_slot``, ``forward_row_slot`` or ``read_entry_slot``
+changes. A second copy,
 which the script writes with the commit entry's first listed position left
 out, must fail.
 

@@ -322,12 +322,19 @@ module rsi_queue_ctrl
   // commit, the oldest entry otherwise. With the row selected by the chosen
   // line first, the path from the line choice through the row and entry
   // selection took 2.22 ns for the 2 ns of clk_div2 in the routed top.
+  // The line in the write stage selects the entry of its new row, so the
+  // forwarded slot needs no second row select. A message whose slot is not
+  // held leaves the row as the tables hold it.
   pos_t line_entry [LINES];
   slot_t line_slot [LINES];
+  pos_t forward_entry;
+  logic unheld;
 
   always_comb begin
     for (int line = 0; line < LINES; line++) begin
-      if (pick_event == EVENT_RRC) begin
+      if (ws_valid && ws_line == line_t'(line) && !unheld) begin
+        line_entry[line] = forward_entry;
+      end else if (pick_event == EVENT_RRC) begin
         line_entry[line] = rrc_entry;
       end else if (pick_event == EVENT_COMMIT) begin
         line_entry[line] = win_oldest[line] + lowest_16(win_listed[line]);
@@ -346,7 +353,6 @@ module rsi_queue_ctrl
   logic flag_released;
   logic flag_committed;
   logic held;
-  logic unheld;
 
   assign flag_written = slot_written[ws_slot];
   assign flag_sent = slot_sent[ws_slot];
@@ -548,15 +554,6 @@ module rsi_queue_ctrl
   assign forward = ws_valid && ws_line == pick_line;
   assign row_forward = forward && !unheld;
 
-  // Slot of an entry of the new row
-  slot_t moved_row [MAX_WINDOW];
-
-  always_comb begin
-    for (int entry = 0; entry < MAX_WINDOW; entry++) begin
-      moved_row[entry] = append && pos_t'(entry) == tail_entry ? grant_slot_q : win_slot[ws_line][entry];
-    end
-  end
-
   // Message's entry in the new row. Trimming moves the oldest entry and
   // its SID together, so the message is placed against the write stage's
   // own oldest SID, which keeps the trim and the SID step off this path.
@@ -591,15 +588,19 @@ module rsi_queue_ctrl
   // Window entry of the event
   logic age_table;
   logic age_forward;
-  slot_t forward_slot;
+  slot_t forward_row_slot;
   slot_t read_entry_slot;
   pos_t read_pos;
   logic read_match;
 
   assign age_table = win_count[pick_line] >= count_t'(window[pick_line]);
   assign age_forward = moved_count >= count_t'(window[ws_line]);
-  assign forward_slot = pick_event == EVENT_RRC ? moved_row[moved_rrc_entry] : moved_row[trimmed_oldest];
-  assign read_entry_slot = row_forward ? forward_slot : line_slot[pick_line];
+  // The entry of the new row is read from the tables, except that a grant
+  // in the write stage writes its slot at its tail only at the end of the
+  // cycle.
+  assign forward_entry = pick_event == EVENT_RRC ? moved_rrc_entry : trimmed_oldest;
+  assign forward_row_slot = append && forward_entry == tail_entry ? grant_slot_q : line_slot[pick_line];
+  assign read_entry_slot = row_forward ? forward_row_slot : line_slot[pick_line];
   assign read_match = rrc_forward ? moved_rrc_match : rrc_match;
 
   always_comb begin
