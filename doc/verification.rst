@@ -128,9 +128,14 @@ with ``+period_ns=1`` added last. A run passes when its last line is
        and 16 in turn. After ten rounds of warm-up the throughput over about
        20 us must reach 99 at each size. Lines 0 to 3 then get N = 4
        (Q x N = 8), and their 32 DTUs, offered among DTUs of the other
-       lines, must be dropped and counted in FRAMING_ERRORS.
+       lines, must be dropped and counted in FRAMING_ERRORS. The N = 12
+       measurement is then repeated with an RRC message on every clk_div4
+       edge, each for SID 0 with a random ACK or NACK, first for random
+       lines and then all for line 0. The throughput must again reach 99, a
+       message must be taken at every clk_div4 edge of the window, and
+       RRC_UNMATCHED must grow by the number of messages, modulo 256.
      - Rates and the full-rate condition, staging depth, limits of the line
-       configuration, review 1 and 7
+       configuration, RRC port, review 1 and 7
    * - ``+test=random +seed=1``, ``+test=random +seed=2``
      - Eight random lines with random N, R, Q, window, I and M within the
        limits, every ``mapK_ready`` toggled at random (30 to 95% per stream),
@@ -254,8 +259,10 @@ Results on the RTL
      - 0.5 s
      - passes, ``throughput_pct`` 100.00
    * - ``+test=workload +deep``
-     - 0.5 s
-     - passes, ``throughput_deep_pct`` 92.04
+     - 1.4 s
+     - passes, ``throughput_deep_pct`` 92.04. Short DTUs reach 100.00 at
+       N = 12, 13 and 16, and 100.00 at N = 12 with RRC messages for random
+       lines and for line 0
    * - ``+test=random +seed=1``
      - 0.6 s
      - passes
@@ -289,7 +296,7 @@ Results on the RTL
      - 0.2 s
      - passes
    * - all twelve
-     - about 6 s
+     - about 7 s
      -
 
 With ``+deep`` the workload gives line 15 a DTU of N = 255, Q = 2, which
@@ -769,9 +776,13 @@ What is not covered
 
 * Scan shift is simulated on netlists only, without capture (see *Scan shift
   simulation*).
-* Throughput is measured for the workload and for short DTUs, both without
-  RRC messages. STAGE_DEPTH other than 16 is not simulated, so the case of
-  8 entries named in review 1 is open.
+* Throughput under RRC load is measured only for short DTUs of N = 12, with
+  messages for SID 0 that match nothing. Whether such a message takes a
+  cycle of the queue controller cannot be seen at the ports. Each DTU there
+  follows one of another line and takes 13 cycles, so the 12-cycle minimum
+  of the limits is approached but not met.
+* STAGE_DEPTH other than 16 is not simulated, so the case of 8 entries named
+  in review 1 is open.
 * The enable of a line written again while its partition line drains (second
   half of the collision table) is run at the top only.
 * Scenario 6 of *Queue models* needs the grant delayed by several cycles at

@@ -282,6 +282,8 @@ module rsi_tb;
   longint accept_cycles[$];
   int accept_lines[$];
   int accept_bytes[$];
+  longint rrc_sent_count = 0;
+  longint accept_rrc[$];
   int framing_expected = 0;
   int framing_uncertain = 0;
 
@@ -357,6 +359,7 @@ module rsi_tb;
     accept_cycles.push_back(cycle);
     accept_lines.push_back(dtu.line);
     accept_bytes.push_back(dtu.setting.dtu_bytes());
+    accept_rrc.push_back(rrc_sent_count);
   endfunction
 
   // Called in the cycle after a bench clk_div2 edge
@@ -405,7 +408,6 @@ module rsi_tb;
   logic [15:0] rrc_queue[$];
   bit rrc_presented = 0;
   longint rrc_queued_count = 0;
-  longint rrc_sent_count = 0;
   int unmatched_min = 0;
   int unmatched_max = 0;
 
@@ -1306,33 +1308,93 @@ module rsi_tb;
   // Run: sustained workload and throughput
   // ---------------------------------------------------------------------------
 
+  // RRC load beside the short DTUs: none, random lines, or one line
+  localparam int RRC_NONE = -2;
+  localparam int RRC_ANY_LINE = -1;
+
+  bit rrc_feed_on = 0;
+  int rrc_feed_line = RRC_NONE;
+  longint rrc_feed_count = 0;
+
+  // Keep a message waiting for every clk_div4 edge while the feed is on. SID 0 is never held,
+  // so every message is counted as unmatched and changes nothing else
+  task automatic rrc_feeder();
+    forever begin
+      @(cycle_done);
+      if (rrc_feed_on && rrc_queue.size() < 2) begin
+        rrc_send((rrc_feed_line == RRC_ANY_LINE) ? $urandom_range(15, 0) : rrc_feed_line, 0,
+                 1'($urandom()), 1);
+        rrc_feed_count++;
+      end
+    end
+  endtask
+
   // All 16 lines at a short N, loaded in turn with the framer always offering. Each DTU costs
   // Q x N cycles plus one for the change of line, and the rate must still reach 99
-  task automatic short_dtu_throughput(int n);
+  task automatic short_dtu_throughput(int n, int rrc_line = RRC_NONE);
     line_setting settings[16];
     int rounds;
     int first;
     int last;
     longint bytes;
     real throughput;
-    note($sformatf("short DTUs: N = %0d, R = 2, Q = 1 on all 16 lines", n));
+    string load;
+    int first_count;
+    int last_count;
+    longint messages;
+    longint edges;
+    if (rrc_line == RRC_NONE) load = "no RRC messages";
+    else if (rrc_line == RRC_ANY_LINE) load = "an RRC message for a random line on every clk_div4 edge";
+    else load = $sformatf("an RRC message for line %0d on every clk_div4 edge", rrc_line);
+    note($sformatf("short DTUs: N = %0d, R = 2, Q = 1 on all 16 lines, %s", n, load));
     disable_lines(16'hffff);
     for (int l = 0; l < 16; l++) settings[l] = setting(n, 2, 1, (l == 15) ? 3 : 4, 1, 1);
     setup_lines(settings, 16'hffff);
+
+    // Start the messages ahead of the first DTU
+    if (rrc_line != RRC_NONE) begin
+      ring_read(0, 'h100, first_count);
+      rrc_feed_line = rrc_line;
+      rrc_feed_count = 0;
+      rrc_feed_on = 1;
+      wait_cycles(64);
+    end
 
     // Warm up for ten rounds, then measure over about 20 us
     rounds = 10 + (20000 + 16 * (n + 1) - 1) / (16 * (n + 1));
     first = accept_cycles.size() + 16 * 10 - 1;
     queue_in_turn(16'hffff, rounds);
     wait_framer_empty(100.0);
+    rrc_feed_on = 0;
     last = accept_cycles.size() - 1;
     throughput = framer_throughput(first, last, bytes);
     note($sformatf("N = %0d: %0d DTUs, %0d byte slots in %0d clk_core cycles, throughput %0.2f",
                    n, last - first, bytes, accept_cycles[last] - accept_cycles[first],
                    throughput));
-    check(throughput >= 99.0, $sformatf("short DTUs of N = %0d reach a throughput of %0.2f, below 99",
-                                        n, throughput));
+    check(throughput >= 99.0, $sformatf("short DTUs of N = %0d with %s reach a throughput of %0.2f, below 99",
+                                        n, load, throughput));
+
+    // The window must have seen a message at every clk_div4 edge
+    if (rrc_line != RRC_NONE) begin
+      messages = accept_rrc[last] - accept_rrc[first];
+      edges = (accept_cycles[last] - accept_cycles[first]) / 4;
+      note($sformatf("%0d RRC messages taken over %0d clk_div4 edges of the window", messages,
+                     edges));
+      check(messages >= edges - 1, $sformatf("only %0d RRC messages over %0d clk_div4 edges",
+                                             messages, edges));
+      wait_rrc_sent();
+    end
     wait_recovered(20.0);
+
+    // Every message counts once as unmatched
+    if (rrc_line != RRC_NONE) begin
+      wait_cycles(64);
+      ring_read(0, 'h100, last_count);
+      note($sformatf("RRC_UNMATCHED went from %0d to %0d over %0d messages", first_count,
+                     last_count, rrc_feed_count));
+      check((last_count - first_count + 256) % 256 == rrc_feed_count % 256,
+            "RRC_UNMATCHED did not grow by the number of messages, modulo 256");
+    end
   endtask
 
   // One line of each partition below the 12-byte minimum, among lines that carry DTUs
@@ -1432,10 +1494,17 @@ module rsi_tb;
 
     // Short DTUs at the full-rate limit, and below the minimum size
     if (deep) begin
+      fork
+        rrc_feeder();
+      join_none
       short_dtu_throughput(12);
       short_dtu_throughput(13);
       short_dtu_throughput(16);
       short_dtus_dropped();
+
+      // Short DTUs with RRC messages at their peak rate, spread over the lines and on line 0
+      short_dtu_throughput(12, RRC_ANY_LINE);
+      short_dtu_throughput(12, 0);
       finish_checks(30.0);
       check_line_status();
     end
