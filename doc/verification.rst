@@ -437,17 +437,17 @@ out, must fail.
 ==========================  =================  ===========================================
 Module                      Expected           Result
 ==========================  =================  ===========================================
-Working tree                equivalent         PASS, 4,495 of 4,495 cells proven, 111 s
-Commit offset left out      a difference       FAIL, 7 cells unproven, 631 s
+Working tree                equivalent         PASS, 4,376 of 4,376 cells proven, 89 s
+Commit offset left out      a difference       FAIL, 7 cells unproven, 871 s
 ==========================  =================  ===========================================
 
 Note that a failure of ``equiv_induct`` is not a counterexample from reset.
 The seven unproven cells of the second copy are the bits of
 ``read_entry_slot``, which differ in a state that the four induction steps
-allow but that the proof does not show to be reachable. A copy run once by
-hand against the same reference, in which every event other than a message
-or a commit read the message's entry instead of the oldest, failed in the
-same way in 249 s. A timeout or an unproven cell in the first proof fails
+allow but that the proof does not show to be reachable. With the earlier
+form of the forwarding (commit ``f9d6286``) and its reference, a copy run
+once by hand, in which every event other than a message or a commit read
+the message's entry instead of the oldest, failed in the same way in 249 s. A timeout or an unproven cell in the first proof fails
 the script as well. CI runs the script.
 
 Results
