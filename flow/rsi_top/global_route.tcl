@@ -3,6 +3,11 @@
 # at the floorplan stage.
 source $::env(RSI_ROOT)/flow/rsi_top/route.tcl
 
+# Give global routing 50 rounds to remove overflow
+# In 30 rounds the overflow of the repaired RTL fell to 702 by round 20 and
+# rose again to 3,232 by round 30 (route 09).
+set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 50 -congestion_report_iter_step 5 -verbose"
+
 # Take the non-default rules off the clock nets
 # With the trunk rule of the tree stage (twice the width and spacing) and
 # the tree builder's rules, global routing did not converge: after three
