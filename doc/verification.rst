@@ -213,9 +213,21 @@ with ``+period_ns=1`` added last. A run passes when its last line is
        must follow, and nothing of line 0 may reach stream 0 after both
        levels read drained. The same wait with N = 100, Q = 4, and the top
        enable written to 0 and back to 1, must give the waiting DTU SID 4
-       and the first DTU of the new activation SID 1. Unused addresses read
-       0, and a request for node 6 comes back as a request. 260 dropped DTUs
-       wrap FRAMING_ERRORS.
+       and the first DTU of the new activation SID 1. Line 0 then gets
+       N = 18, R = 16, Q = 8 (8 entries in 8 framer words), lines 1 to 15
+       get N = 64, R = 8, Q = 1, and the first DTU of each of lines 1 to 15
+       is ACKed, so none of them owns a slot. For each of lines 1 to 15 in
+       turn, with stream 0 stalled, two DTUs of line 0 take the credit of
+       partition 0 and a third waits for it. That DTU leaves room in the
+       ingress FIFO, so the DTU of the line behind it is reached and waits
+       at the ingress head. The line is disabled at the top and must read
+       neither active nor drained while that DTU waits. Once the stream
+       runs, the DTU must be granted before the top reads drained and leave
+       with the line's next SID. Line 0 is then checked in the same way,
+       with N = 64 and its first DTU ACKed, behind a DTU of line 4 with
+       N = 18, R = 16, Q = 8. Unused addresses read 0, and a request for
+       node 6 comes back as a request. 260 dropped DTUs wrap
+       FRAMING_ERRORS.
      - Line disable, enabling and reconfiguring a line, register ring,
        review 12
    * - ``+test=corners``
@@ -287,7 +299,7 @@ Results on the RTL
      - 0.1 s
      - passes
    * - ``+test=config``
-     - 0.3 s
+     - 0.8 s
      - passes
    * - ``+test=corners``
      - 0.6 s

@@ -2406,6 +2406,61 @@ module rsi_tb;
     end
   endfunction
 
+  // Wait until the port has taken the first word of a DTU
+  task automatic wait_first_word(framer_dtu dtu, real timeout_us);
+    realtime start;
+    start = $realtime;
+    while (!dtu.accepted && !(framer_current == dtu && framer_word > 0)) begin
+      if ($realtime - start > timeout_us * 1000.0) begin
+        fail_now($sformatf("first word of line %0d DTU %0d not taken within %0.1f us", dtu.line,
+                           dtu.serial, timeout_us));
+      end
+      @(cycle_done);
+    end
+  endtask
+
+  // Disable a line whose DTU waits at the ingress head
+  // The waiting line needs short DTUs of 8 entries. Two of them take the partition's credit,
+  // and the third is small enough to leave room in the ingress FIFO for the first words of the
+  // DTU of line l behind it. That DTU is longer than the FIFO, so it cannot be taken whole
+  // before its grant.
+  task automatic disable_at_head(int waiter, int l, int sid);
+    framer_dtu ahead[3];
+    framer_dtu behind;
+    int stream;
+    stream = part_of(waiter);
+
+    // Hold the waiter's DTU for credit, then offer line l's DTU behind it
+    map_stall[stream] = 1;
+    for (int i = 0; i < 3; i++) ahead[i] = queue_dtu(waiter);
+    behind = queue_dtu(l);
+    wait_first_word(behind, 20.0);
+    wait_cycles(1500);
+    check(!behind.accepted, $sformatf("line %0d DTU %0d taken whole while line %0d waits for credit",
+                                      l, behind.serial, waiter));
+
+    // Disable at the top while the DTU waits
+    ring_write(0, 8 * l, 0);
+    ring_flush();
+    top_enable[l] = 0;
+    check_top_waiting(l, 3, 0, "while its DTU waits at the ingress head");
+
+    // Release the stream and finish the documented sequence
+    map_stall[stream] = 0;
+    wait_status(0, 8 * l + 5, 2, 2, 20.0, $sformatf("line %0d top drain", l));
+    check(behind.accepted, $sformatf("line %0d top reads drained before its DTU %0d was granted", l,
+                                     behind.serial));
+    wait_dtu_recovered(behind, 10.0);
+    check_waiting_sid(behind, sid);
+    ring_write(part_of(l) + 1, 8 * local_of(l), 0);
+    ring_flush();
+    part_enable[l] = 0;
+    wait_status(part_of(l) + 1, 8 * local_of(l) + 5, 2, 2, 20.0,
+                $sformatf("line %0d partition drain", l));
+    close_stream(l);
+    wait_dtu_recovered(ahead[2], 10.0);
+  endtask
+
   // ---------------------------------------------------------------------------
   // Run: configuration
   // ---------------------------------------------------------------------------
@@ -2421,6 +2476,7 @@ module rsi_tb;
     framer_dtu granted;
     framer_dtu waiting;
     framer_dtu behind;
+    framer_dtu lead[16];
 
     power_up();
 
@@ -2539,6 +2595,35 @@ module rsi_tb;
     first = queue_dtu(0);
     wait_dtu_recovered(first, 10.0);
     check(first.sid == 1, $sformatf("line 0 new activation starts at SID %0d", first.sid));
+
+    // Lines 1 to 15 each disabled with a DTU at the ingress head, behind a DTU of line 0 that
+    // waits for credit. An ACKed DTU before it leaves the line owning no slot, so only the
+    // reached DTU keeps the top from reading drained
+    note("lines 1 to 15 disabled while a DTU waits at the ingress head");
+    disable_lines(16'h0f03);
+    settings[0] = setting(18, 16, 8, 4, 1, 1);
+    for (int l = 1; l < 16; l++) settings[l] = setting(64, 8, 1, 4, 1, 1);
+    setup_lines(settings, 16'hffff);
+    for (int l = 1; l < 16; l++) lead[l] = queue_dtu(l);
+    wait_recovered(20.0);
+    for (int l = 1; l < 16; l++) rrc_send(l, lead[l].sid, 0, 0);
+    wait_rrc_sent();
+    for (int l = 1; l < 16; l++) begin
+      note($sformatf("line %0d disabled behind a DTU of line 0", l));
+      disable_at_head(0, l, next_sid(lead[l].sid));
+    end
+
+    // Line 0 the same way, behind a DTU of line 4
+    note("line 0 disabled behind a DTU of line 4");
+    disable_line(0);
+    settings[0] = setting(64, 8, 1, 4, 1, 1);
+    settings[4] = setting(18, 16, 8, 4, 1, 1);
+    setup_lines(settings, 16'h0011);
+    lead[0] = queue_dtu(0);
+    wait_dtu_recovered(lead[0], 10.0);
+    rrc_send(0, lead[0].sid, 0, 0);
+    wait_rrc_sent();
+    disable_at_head(4, 0, next_sid(lead[0].sid));
 
     // Unused addresses read 0 and ignore writes; a request past the last node comes back
     note("unused addresses, and a request past the last node");
