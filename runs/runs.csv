@@ -38,3 +38,7 @@ rsi_top_release_02,rsi_top,signed off,49.4,0,10.1 (func FF and shift FF),0,0,828
 rsi_line_group_release_03,rsi_line_group,signed off,73.1,0,3.1 (shift FF),0,0,7775,signoff run --release: SIGNOFF PASS 29 checks; same GDS as release runs 01 and 02
 rsi_line_group_tree_01,rsi_line_group,signed off (failed),75.4,0,1.8 (sign-off figures),0,0,,divided trees delayed to clk_core at the tree stage (2 and 3 BUFx4); scripts/signoff.sh rsi_line_group: SIGNOFF FAIL 28 passed; electrical: 14 pins of one net over 320 ps at FF (up to 332.8 ps); the ECO stage did not look at slew
 rsi_line_group_signoff_09,rsi_line_group,signed off,75.6,0,1.4 (shift FF),0,0,,commit acb6b99: ECO times its extraction on its own SPEF and repairs slew within 15%; 3 repeaters and 7 hold buffers; scripts/signoff.sh rsi_line_group: SIGNOFF PASS 29 checks
+rsi_line_group_signoff_10,rsi_line_group,signed off,75.6,0,1.4 (shift FF),0,0,,flow of acb6b99 rebuilt in an empty build folder (4 threads); signoff run at 4b08484 (repaired top RTL and its bench): SIGNOFF PASS 29 checks; same slack as sign-off 09
+rsi_top_grt_04,rsi_top,global route (failed),+6.1 (placement),,,30630,not routed,,repaired RTL at b97d16d: 61529 cells; GRT-0116 after 30 rounds; 1238 mm of wire; 23.13% of the resources; the forwarded row's second row select; fixed in 28f7ed8
+rsi_top_route_09a,rsi_top,global route (failed),+109.3 (placement),,,9198,not routed,,repaired RTL at 28f7ed8 with the placement repair of 02871a9: 56504 cells; GRT-0116 after 30 rounds; 818 mm; 15.21% used; overflow at both ends of the channel between the partition rows
+rsi_top_route_09b,rsi_top,global route (failed),,,,3232,not routed,,as 09a with 15% of the tracks kept free: 766 mm; 12.78% used; 702 by round 20 and 3232 after round 30 (M6 1947)

@@ -1,0 +1,68 @@
+rsi_top route 09
+================
+
+Route 09 is the repaired top (RTL of commit ``28f7ed8``) over the
+partition of sign-off 10, run from synthesis with 8 threads. It follows
+``runs/rsi_top_grt_04.rst``, whose global routing failed with the first
+form of the queue controller's forwarding.
+
+Placement
+---------
+
+Synthesis gave 56,504 cells (route 04: 53,951). By unit
+(``scripts/unit_cells.tcl``) the queue controller has 23,652 cells against
+21,866 before the repair, the ingress 4,713 against 4,020 and the arbiter
+2,394 against 2,136.
+
+The first run of the place stage stopped in its repair of ``test_mode``::
+
+    [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'u_clocks.g_top.u_ring_mux.u_mux/B2' is dont_touch. Cannot insert a buffer.
+    [ERROR RSZ-3006] Failed to insert buffer before loads for net test_mode
+
+The root muxes are kept out of timing repair, and this placement led the
+repair to buffer ahead of their pins. They are now released for that one
+repair (``flow/rsi_top/repair_placed.tcl``, commit ``02871a9``); no mux was
+resized. The stage then passed with setup +109.3 ps at placement (ideal
+clocks), against +6.1 ps in ``rsi_top_grt_04``. The global placer's
+routing estimate had 1,635 of overflow on 38% of its tiles, against 2,805
+on 45% for ``rsi_top_grt_04`` and 1,130 on 34% for the routed design of
+``rsi_top_place_03``.
+
+Global routing
+--------------
+
+==========  =================================  ========  ========  =====  ==============
+Attempt     Tracks kept free                   Rounds    Overflow  Used   Wire
+==========  =================================  ========  ========  =====  ==============
+09a         25% on every layer                 30        9,198     15.2%  818 mm
+09b         15% on every layer                 30        3,232     12.8%  766 mm
+09c         15%, 5% on M6 and M7               50        running
+==========  =================================  ========  ========  =====  ==============
+
+Attempt 09a stopped with ``GRT-0116``::
+
+    M2             1291102        261645           20.27%             5 /  0 / 2624
+    M3             1626022        363452           22.35%             1 /  3 / 1764
+    M6             1135208        145502           12.82%             5 /  1 / 2820
+    Total          7729055       1175863           15.21%            15 /  8 / 9198
+
+The overflow lay at both ends of the channel between the partition rows:
+its west mouth beside the queue banks (x 175 to 200 um, y 100 to 150 um)
+and its east end at the channel between the partition columns (x 275 to
+330 um). Every west to east wire of the top passes there, because the
+partitions block M1 to M6 and leave only vertical M7 over them. The whole
+top used 15% of its resources. In attempt 09b the overflow fell to 702 by
+round 20 and rose again to 3,232 by round 30, 1,947 of it on M6, where
+most long horizontal wires run beside the clock trunks::
+
+    M6             1291057        144452           11.19%             5 /  1 / 1947
+    M7             1136378         34502            3.04%             1 /  2 / 559
+    Total          8688218       1110286           12.78%            12 /  8 / 3232
+
+Attempt 09c keeps 5% of M6 and M7 free and allows 50 rounds (commit
+``943d789``).
+
+Not done: detailed routing, the ECO stages, sign-off, flat timing, the
+clock report and the exit criteria. Reducing the wiring that crosses the
+channel (keeping the queue controller's registers together, whose 3,651
+flip-flops the placer spreads over the whole top) was not tried.

@@ -20,51 +20,83 @@ is `runs/rsi_line_group_final.png`.
 
 ## State
 
-The last pair of databases signed off together is that of release 1.1
-(tag `v1.1`): route 07 of the top over the partition of sign-off 08, both
-SIGNOFF PASS, with skew within a clock open. Since then the flow delays
-the partition's divided clock trees to its clk_core tree, the third
-attempt at that skew. The partition has been run and signed off again on
-that flow; the top is being run again over it (route 08) and has not
-reached sign-off, so the checkout's flow has no signed-off top yet.
+The RTL is the repair of the top (the commits after `9a61b80`): four
+faults of `rsi_top`, each with a test that fails on the RTL before the
+repair and passes now. The partition is unchanged since sign-off 09. No
+layout of the repaired top exists yet: its global routing has overflowed
+twice, and the third attempt was running when this was written (route 09,
+`runs/rsi_top_grt_04.rst` and `runs/rsi_top_route_09.rst`). The last pair
+signed off together is release 1.1 (tag `v1.1`), of the RTL before the
+repair; the targets table below is that pair's.
 
-* `rsi_line_group` at the current flow: SIGNOFF PASS, 29 passed
-  (`scripts/signoff.sh rsi_line_group` at commit `acb6b99`, sign-off 09,
-  `runs/rsi_line_group_tree_01.rst`).
-* `rsi_top` at the current flow: route 08 (`runs/rsi_top_route_08.rst`),
-  routed and through its ECO stage (fast hold +10.0 ps, shift hold
-  +9.5 ps, slow setup +45.8 ps in the stage's own sessions), with its final
-  ECO stage running when this was written; its sign-off has not run. On
-  the ECO stage's result, with the flow's extraction of the top, the clock
-  report gives skew within a clock of
-  93.8 / 100.8 / 49.5 ps at SS and 72.0 / 71.5 / 59.8 ps at FF (clk_core /
-  clk_div2 / clk_div4), so clk_div2 misses by 0.8 ps at SS, and six
-  clk_core to clk_div2 hold crossings at SS miss the 100 ps ratio limit by
-  up to 8.8 ps.
-* `rsi_top` last signed off: SIGNOFF PASS, 30 passed, in the full run of
-  `make signoff RECORD=1` at commit `d0b8431` (sign-off 07,
-  `runs/rsi_top_signoff_07.rst`), on route 07 over the partition of
-  sign-off 08 (SIGNOFF PASS, 28 passed, `runs/rsi_line_group_signoff_08.rst`).
-  That run ended "not signed off" because of the project's own checks: 12
-  passed, 1 failed (clock report: skew within a clock).
-* Since release 1.1 the clock report judges skew within a clock pair by
-  pair with the common-path credit, as the specification's clock budget
-  counts it. Run again on route 07 (`scripts/exit_criteria.sh`, same
-  databases and sign-off extractions), the exit-criteria record has 38
-  criteria met, 3 not met: clk_core now meets at SS, clk_div2 and clk_div4
-  miss at SS and clk_div4 at FF.
-* Release 1.1 (`doc/release.rst`) hands over route 07 and the partition of
-  sign-off 08: `signoff run --release` gave SIGNOFF PASS, 31 passed, on
-  the top (release run 02, `runs/rsi_top_release_02.rst`) and SIGNOFF
-  PASS, 29 passed, on the partition (release run 03,
-  `runs/rsi_line_group_release_03.rst`). Release 1.0 (tag `v1.0`) handed
-  over route 05, with flat shift hold and skew open.
+* Drained and SID. A DTU that the ingress has reached and that waits for
+  its grant now holds the top's drained status, and the SID sequence of a
+  line restarts with the first DTU reached in each activation, so that a
+  DTU reached before a disable keeps its activation's next SID. The queue
+  controller releases the entries of an earlier activation before the
+  first grant of the next (`grant_first`). Tests: bench runs `config` and
+  `resets`, the front and queue controller unit benches. The config run
+  also disables each of the 16 lines while a DTU of it waits at the
+  ingress head, the test for a survivor of the top's mutant run
+  (`rsi_top.sv:362`, one bit of `lines_reached` stuck).
+* RRC rate. The queue controller forwards its write stage's new row to
+  the read stage, so events of one line no longer stall each other, and
+  takes RRC messages right after `sent` events. A message of line 0 on
+  every clk_div4 edge while line 0's DTUs flow no longer overflows the
+  decoder's FIFO. Tests: bench run `replay` (15,000 and 8,000 messages),
+  the queue controller unit bench.
+* Short DTUs. The head search runs ahead of the start through a queue of
+  two taken heads, the next slot is offered once a grant is taken, and the
+  smallest accepted DTU is 12 bytes (`Q x N`), the length that the queue
+  controller's three events per DTU need when RRC messages take half of
+  its cycles. DTUs of N = 12, 13 and 16 (R = 2, Q = 1, 16 lines in turn)
+  run at 100.00%, and N = 12 also under an RRC message on every clk_div4
+  edge (bench run `workload +deep`); DTUs under 12 bytes are dropped and
+  counted.
+* Framing counter. `count_framing` steps by at most one per cycle, and
+  the func constraints bound each Gray-coded counter to its synchronizer
+  below its change interval (800 ps for `framing_gray`, 1,600 ps for
+  `unmatched_gray`). Test: the front unit bench (the top bench cannot see
+  the code).
+* The queue models follow the new pipeline rules (priority, forwarding,
+  restart, early offer) and pass 21 of 21 runs (`make model`), including
+  four new fault variants, each of which gives its counterexample. The
+  window-read proof compares the RTL with a serial read patched into a
+  copy of it (`scripts/prove_window_read.sh`: 4,376 cells proven).
+* The clock report judges ratio crossings pair by pair: every
+  launch-clock register in the fan-in of a crossing endpoint against that
+  endpoint's register, with the common-path credit of the two clock
+  paths. It has not yet run on a routed top. The ratio-crossing figures of
+  route 07 and route 08 below judged one path per endpoint.
+* The documents state the window as the SID range from the oldest live
+  entry to the newest grant, and settle eight points of the interface
+  (NACK then ACK, register bits and ring data words, dropped DTUs, when
+  the ingress reaches a DTU, `mapK_valid` while `mapK_ready` is high, when
+  the ports open after the alignment pulse, and the ring latency).
+* The partition, rebuilt from its committed flow in an empty build
+  folder, is SIGNOFF PASS, 29 passed (sign-off 10 at commit `4b08484`,
+  `runs/rsi_line_group_signoff_10.rst`), with the setup and hold of
+  sign-off 09 (+75.6 and +1.4 ps), its bench being the repaired top's.
+* Mutants of the repaired top (`signoff run signoff/rsi_top.toml --only
+  lock,design,bench,mutants` at `4b08484`): 28 of 30 and 18 of 20 caught.
+  The survivors are `div4_seen` (proved to change no output), the
+  `lines_reached` bit that the config run now tests, and two in the
+  control draw that change only when a value is sampled: the clk_core
+  sampling phase of the ingress FIFO's write pointer
+  (`rsi_ingress.sv:142`) and the load condition of the ring node's core
+  copy of R (`rsi_ring_node.sv:183`), which the ring node keeps stable
+  while the line is active. No test was written for the last two.
+* The unit benches pass, 10 of 10 (`make units`). The clock bench's
+  reference had not followed the phase counter's load in the last reset
+  cycle and failed since that change; it now does.
+* CI: see the end of this section.
 
 ## Targets and results
 
 Timing is at SS (0.63 V, 100 C) and FF with 5% OCV and extracted
 parasitics. The SRAM views are typical-only, so every figure that rests on
-them is an estimate. The table is that of the release 1.1 pair. Partition
+them is an estimate. The table is that of the release 1.1 pair, whose RTL is the one before
+the repair of the top (tag `v1.1`). Partition
 figures: sign-off 08. Top figures: sign-off 07 on route 07, and the
 exit-criteria record (`runs/exit_criteria.rst`) and the own checks of the
 same `make signoff`, which read the routed netlists and SPEF of both
@@ -74,7 +106,7 @@ it.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| Throughput, sustained workload | at least 99% | 100.00% (bench run `workload`) | met in RTL simulation |
+| Throughput, sustained workload | at least 99% | 100.00% (bench run `workload`); on the repaired RTL also 100.00% for 12-byte DTUs with and without RRC messages on every clk_div4 edge (`workload +deep`) | met in RTL simulation |
 | Same, a 16-entry DTU beside 8-entry ones | outside the full-rate condition | 92.04% (`workload +deep`) | recorded, see the specification |
 | Setup, rsi_line_group | slack at least 0, func and shift, SS and FF | +73.1 ps (func SS), +6.9 ns (shift SS) | met |
 | Hold, rsi_line_group | slack at least 0 | func +34.3 / +9.1 ps (SS / FF), shift +28.4 / +3.1 ps | met |
@@ -85,7 +117,7 @@ it.
 | Flat timing across the hierarchy | slack at least 0 | met in func and shift at SS and FF without the mapper multicycles; worst hold +1.3 ps (shift FF, clk_ring to clk_core synchronizers inside the partitions) and +9.1 ps (func FF) (`scripts/flat_timing.sh`) | met |
 | Insertion delay | 600 ps to clk_core sinks, 700 ps to divided sinks | latest arrival with derate at SS: clk_core 487.4 ps, clk_div2 489.1 ps, clk_div4 467.4 ps; at FF 315.9, 305.3 and 308.6 ps | met |
 | Skew within a clock | 100 ps | worst pair of sinks over both levels with the 5% derate, less the common-path credit: SS 92.0 / 125.2 / 123.9 ps, FF 76.9 / 86.4 / 102.2 ps (clk_core / clk_div2 / clk_div4; exit-criteria record of route 07 rerun with the credit); without the credit SS 110.3 / 141.6 / 140.3 ps | open for clk_div2 and clk_div4 at SS, clk_div4 at FF |
-| Skew across ratios, launch to capture | 100 ps | every crossing within 100 ps at SS and FF (0 paths over) | met |
+| Skew across ratios, launch to capture | 100 ps | every crossing within 100 ps at SS and FF (0 paths over), judged on the worst-slack path into each endpoint only | open: not judged pair by pair |
 | Clock slew | 60 ps at TT | 29.8 ps at most (`clocks` check) | met |
 | Signal slew | 320 ps | top: met at every corner (`electrical` check); across the boundary, flat at SS: no standard-cell pin of either level over 320 ps (`scripts/flat_timing.sh`; route 05 had 65 inside the partitions, up to 688.7 ps) | met |
 | SLVT share | at most 25% of cells, each level and overall | met at both levels and overall (`scripts/check_vt_share.tcl`, own checks) | met |
@@ -99,7 +131,8 @@ it.
 | Coverage | 90% of lines and branches | partition 100% and 97.0%, top 100% and 98.9% | met, in CI |
 | STAGE_DEPTH | 16 planned, 8 to 32 | 16 | set, see below |
 
-Changes since the release 1.1 pair, on the current flow:
+Changes since the release 1.1 pair, on the flow before the repair of the
+top (route 08 no longer matches the RTL, and its databases were not kept):
 
 | Figure | Release 1.1 pair | Current flow | Run |
 |---|---|---|---|
@@ -108,11 +141,11 @@ Changes since the release 1.1 pair, on the current flow:
 | Mean arrival of a partition's divided sinks against its clk_core sinks, SS without derate | 42 ps (clk_div2) and 68 ps (clk_div4) early | 5.2 ps (clk_div2) and 4.3 ps (clk_div4) late in `u_group0` | route 08 as routed over sign-off 09's partition |
 | Skew within a clock, SS, credited (clk_core / clk_div2 / clk_div4) | 92.0 / 125.2 / 123.9 ps | 93.5 / 97.9 / 49.8 ps as routed; 93.8 / 100.8 / 49.5 ps after the ECO stage | route 08 (flow extraction of the top, sign-off 09's of the partition) |
 | Skew within a clock, FF, credited | 76.9 / 86.4 / 102.2 ps | 72.3 / 71.1 / 60.0 ps as routed; 72.0 / 71.5 / 59.8 ps after the ECO stage | the same |
-| Skew across ratios | every crossing within 100 ps | clk_core to clk_div2 hold at SS: 5 of 2,426 paths over, up to 105.9 ps, as routed; 6 over, up to 108.8 ps, after the ECO stage; the rest within | the same |
+| Skew across ratios, one path per endpoint | every crossing within 100 ps | clk_core to clk_div2 hold at SS: 5 of 2,426 paths over, up to 105.9 ps, as routed; 6 over, up to 108.8 ps, after the ECO stage; the rest within | the same |
 
 ## Status
 
-Closed:
+Closed on the release 1.1 pair and its flow:
 
 * `rsi_line_group`: SIGNOFF PASS in full runs and in release runs, with
   views that carry its wire delay; its timing models agree with flat timing
@@ -170,8 +203,18 @@ Closed:
   gives the first run's result. The stage keys name the build folder, not
   the checkout's path.
 
-Open (each with its figure in `signoff/pending`):
+Open (skew and the ratio crossings stand in `signoff/pending` with their figures):
 
+* The layout and sign-off of the repaired top. Global routing overflowed
+  twice: by 30,630 with the first form of the queue controller's
+  forwarding (61,529 cells, 1,238 mm of wire), and by 9,198 after its fix
+  (56,504 cells, 818 mm, 15.2% of the resources), at both ends of the
+  channel between the partition rows, where every west to east wire of the
+  top passes (route 03 routed in 692 mm with no overflow). The third
+  attempt keeps 15% of the tracks free for detailed routing instead of a
+  quarter (`runs/rsi_top_route_09.rst`).
+* The ratio-crossing skew pair by pair on a routed top (the check is in
+  place, see above).
 * Skew within a clock, on the release 1.1 pair: clk_div2 and clk_div4
   miss with 125.2 and 123.9 ps at SS and clk_div4 with 102.2 ps at FF,
   against 100 ps. Every worst pair is a top sink against a partition's
