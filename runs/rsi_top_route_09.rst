@@ -36,7 +36,7 @@ Attempt     Tracks kept free                   Rounds    Overflow  Used   Wire
 ==========  =================================  ========  ========  =====  ==============
 09a         25% on every layer                 30        9,198     15.2%  818 mm
 09b         15% on every layer                 30        3,232     12.8%  766 mm
-09c         15%, 5% on M6 and M7               50        running
+09c         15%, 5% on M6 and M7               50        2,512     12.2%  754 mm
 ==========  =================================  ========  ========  =====  ==============
 
 Attempt 09a stopped with ``GRT-0116``::
@@ -60,9 +60,31 @@ most long horizontal wires run beside the clock trunks::
     Total          8688218       1110286           12.78%            12 /  8 / 3232
 
 Attempt 09c keeps 5% of M6 and M7 free and allows 50 rounds (commit
-``943d789``).
+``943d789``). Its overflow stayed between 309 and 759 from round 20 to
+round 45 (``congestion-N.rpt``) and ended at 2,512::
+
+    M4             1389364        188252           13.55%             9 /  0 / 236
+    M6             1467540        152735           10.41%            10 /  1 / 1356
+    M7             1287841         37240            2.89%             1 /  3 / 599
+    Total          9016164       1095351           12.15%            31 / 10 / 2512
+
+The final report puts the worst overflow in one column of gcells at
+x = 183.5 to 186.4 um, just east of the west edge of the partitions
+(182.3 um), from y = 118.6 to 130.7 um, the height of the channel: 12 to 20
+tracks over in each gcell, against 13 to 27 of capacity. A second column
+at x = 326 um, before the channel between the partition columns, is 6 to 7
+over. So the overflow is a cut through the channel's entrance that more
+free tracks per layer cannot open, not a shortage spread over the top.
+
+The flow at this commit therefore stops at global routing.
 
 Not done: detailed routing, the ECO stages, sign-off, flat timing, the
-clock report and the exit criteria. Reducing the wiring that crosses the
-channel (keeping the queue controller's registers together, whose 3,651
-flip-flops the placer spreads over the whole top) was not tried.
+clock report and the exit criteria.
+
+Next: reduce the wiring that crosses the channel's entrance. The nets
+through the west mouth include the queue buses and the transmit logic that
+feeds them, the ring path into ``u_group0``, and registers of the queue
+controller, whose 3,651 flip-flops the placer spreads over the whole top
+(west region, both peripheries and the east end). Keeping the queue
+controller in the west region, beside the banks and the transmit engine,
+would take its wires out of the channel. This was not tried.

@@ -23,9 +23,11 @@ is `runs/rsi_line_group_final.png`.
 The RTL is the repair of the top (the commits after `9a61b80`): four
 faults of `rsi_top`, each with a test that fails on the RTL before the
 repair and passes now. The partition is unchanged since sign-off 09. No
-layout of the repaired top exists yet: its global routing has overflowed
-twice, and the third attempt was running when this was written (route 09,
-`runs/rsi_top_grt_04.rst` and `runs/rsi_top_route_09.rst`). The last pair
+layout of the repaired top exists yet: its global routing overflowed in
+four attempts, the last by 2,512 in a cut through the entrance of the
+channel between the partition rows, so the flow of this checkout stops at
+the top's global routing (`runs/rsi_top_grt_04.rst`,
+`runs/rsi_top_route_09.rst`). The last pair
 signed off together is release 1.1 (tag `v1.1`), of the RTL before the
 repair; the targets table below is that pair's.
 
@@ -77,11 +79,12 @@ repair; the targets table below is that pair's.
   folder, is SIGNOFF PASS, 29 passed (sign-off 10 at commit `4b08484`,
   `runs/rsi_line_group_signoff_10.rst`), with the setup and hold of
   sign-off 09 (+75.6 and +1.4 ps), its bench being the repaired top's.
-* Mutants of the repaired top (`signoff run signoff/rsi_top.toml --only
-  lock,design,bench,mutants` at `4b08484`): 28 of 30 and 18 of 20 caught.
-  The survivors are `div4_seen` (proved to change no output), the
-  `lines_reached` bit that the config run now tests, and two in the
-  control draw that change only when a value is sampled: the clk_core
+* Mutants of the repaired top: 28 of 30 and 18 of 20 caught at `4b08484`
+  (`signoff run signoff/rsi_top.toml --only lock,design,bench,mutants`),
+  29 of 30 and 18 of 20 in CI at `3415eca`, where the config run catches
+  the `lines_reached` bit. The survivors there are `div4_seen` (proved to
+  change no output) and two in the control draw that change only when a
+  value is sampled: the clk_core
   sampling phase of the ingress FIFO's write pointer
   (`rsi_ingress.sv:142`) and the load condition of the ring node's core
   copy of R (`rsi_ring_node.sv:183`), which the ring node keeps stable
@@ -89,7 +92,11 @@ repair; the targets table below is that pair's.
 * The unit benches pass, 10 of 10 (`make units`). The clock bench's
   reference had not followed the phase counter's load in the last reset
   cycle and failed since that change; it now does.
-* CI: see the end of this section.
+* CI (`.ci/run`, 10 steps) passed on a clean clone of `3415eca` with an
+  empty HOME in 31.1 minutes, while the top's global routing ran beside
+  it (the window-read proof alone took 11 minutes). Coverage of the top:
+  100% of lines and 98.9% of branches. The commits after it change only
+  run records and documents.
 
 ## Targets and results
 
@@ -206,13 +213,17 @@ Closed on the release 1.1 pair and its flow:
 Open (skew and the ratio crossings stand in `signoff/pending` with their figures):
 
 * The layout and sign-off of the repaired top. Global routing overflowed
-  twice: by 30,630 with the first form of the queue controller's
-  forwarding (61,529 cells, 1,238 mm of wire), and by 9,198 after its fix
-  (56,504 cells, 818 mm, 15.2% of the resources), at both ends of the
-  channel between the partition rows, where every west to east wire of the
-  top passes (route 03 routed in 692 mm with no overflow). The third
-  attempt keeps 15% of the tracks free for detailed routing instead of a
-  quarter (`runs/rsi_top_route_09.rst`).
+  by 30,630 with the first form of the queue controller's forwarding
+  (61,529 cells, 1,238 mm of wire), and after its fix (56,504 cells) by
+  9,198 with a quarter of the tracks kept free, 3,232 with 15% and 2,512
+  with 5% on M6 and M7 and 50 rounds (754 mm, 12.2% of the resources).
+  What is left is a cut at the channel's west entrance, 12 to 20 tracks
+  over in a column of gcells just east of the partitions' edge, where
+  every west to east wire of the top passes (route 03 routed in 692 mm
+  with no overflow). The next step is to take wires out of the channel,
+  for example by keeping the queue controller, whose flip-flops the
+  placer spreads over the whole top, beside the banks and the transmit
+  engine (`runs/rsi_top_route_09.rst`).
 * The ratio-crossing skew pair by pair on a routed top (the check is in
   place, see above).
 * Skew within a clock, on the release 1.1 pair: clk_div2 and clk_div4
@@ -261,7 +272,7 @@ need Debian's `rumur`.
 | Command | What it does |
 |---|---|
 | `make ci` | the CI checks: lock, design, bench, mutants and coverage at both levels, the phase and four-state simulations, the window-read proof, the partition flow through global placement with its checks, the floorplan check, and `signoff run --early` at both levels (about 20 minutes) |
-| `make signoff` | both levels from a clean checkout to GDS and views, `signoff run` in full on the partition and then the top every time, the own checks beside them and the exit-criteria record after them (hours, outside CI); `RECORD=1` renews `runs/signoff.csv` |
+| `make signoff` | both levels from a clean checkout to GDS and views, `signoff run` in full on the partition and then the top every time, the own checks beside them and the exit-criteria record after them (hours, outside CI); `RECORD=1` renews `runs/signoff.csv`. At this commit the top's flow stops at global routing |
 | `make handoff` | the hand-off set of both levels in `build/handoff` with its manifest (`flow/lib/handoff.sh`) |
 | `make pin-order-check` | the pin tables of the integration notes against the routed levels and the pin scripts |
 | `scripts/clock_budget.sh ODB SDC [SPEF]` | arrival at every point of the top's tree and every branch's sinks, at SS and FF without derate |
