@@ -276,8 +276,10 @@ are always on one line, and slot flags are read and written only in the
 write stage, so forwarding the row is enough. ``grant`` comes before
 ``written`` so that a ``written`` event can never pass the grant of its own
 slot. RRC messages come right after ``sent`` events, which arrive at most
-one per cycle, so the decoder's 8-deep FIFO never overflows at one message
-per clk_div4 cycle. ``sent`` events carry their line from the transmit
+one per cycle and far less often on average, so the decoder's 8-deep FIFO
+keeps up with one message per clk_div4 cycle. The queue controller's unit
+bench and the bench run ``replay`` check this at that rate; it is not
+proved. ``sent`` events carry their line from the transmit
 engine, and ``written`` events take theirs from a 4-deep queue of granted
 lines, because DTUs are written in grant order. A grant with
 ``grant_first`` whose window still holds entries of the line's earlier
