@@ -83,12 +83,13 @@ repair; the targets table below is that pair's.
   (`signoff run signoff/rsi_top.toml --only lock,design,bench,mutants`),
   29 of 30 and 18 of 20 in CI at `3415eca`, where the config run catches
   the `lines_reached` bit. The survivors there are `div4_seen` (proved to
-  change no output) and two in the control draw that change only when a
-  value is sampled: the clk_core
-  sampling phase of the ingress FIFO's write pointer
-  (`rsi_ingress.sv:142`) and the load condition of the ring node's core
-  copy of R (`rsi_ring_node.sv:183`), which the ring node keeps stable
-  while the line is active. No test was written for the last two.
+  change no output) and two in the control draw: the clk_core phase at
+  which the ingress copies the FIFO's write pointer (`rsi_ingress.sv:142`)
+  and the load condition of the ring node's core copy of R
+  (`rsi_ring_node.sv:183`). By reading of the RTL, the first moves the
+  copy by one cycle, and the second copies R in every cycle but the one of
+  activation, while a write to an active line's R is ignored. No test was
+  written for them.
 * The unit benches pass, 10 of 10 (`make units`). The clock bench's
   reference had not followed the phase counter's load in the last reset
   cycle and failed since that change; it now does.
