@@ -139,35 +139,35 @@ which requests meet are settled below.
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
 
-=====================================================  ==============================================
-Case                                                   Outcome
-=====================================================  ==============================================
-ACK and NACK for one SID in consecutive messages       In arrival order. ACK first: the NACK finds the
-                                                       SID not held and is counted. NACK first: a
-                                                       replay is listed. An ACK in the next clk_div4
-                                                       cycle cancels it; a later ACK may find it
-                                                       committed, and the replay is then sent.
-Two NACKs for one SID                                  One replay. The second NACK changes nothing and
-                                                       is not counted.
-NACK for a DTU that is aged out in the same cycle      Events are serial. If the grant that ages it is
-                                                       processed first, the NACK is counted as
-                                                       unmatched. Otherwise a replay is listed and then
-                                                       cancelled by the release. The order is free.
-ACK or ageing of a DTU whose replay is committed       The replay is sent whole. The slot is freed after
-                                                       it is sent.
-ACK or NACK for a DTU still being written or sent once Not held: counted, no change.
-NACK for a SID held by no line's window                Counted, no change.
-Disable of a line with listed and committed replays    Listed replays are cancelled, committed ones are
-                                                       sent.
-Packer write and transmit read on one bank             The write goes first, the read waits one cycle.
-Two partitions' DTUs ready on one bank                 Served in turn; each bus sends whole DTUs.
-Grant of a new DTU and commit of a replay, one         The replay takes credit first. A new DTU of
-partition                                              another partition may still be granted.
-Ring write to the configuration of an active line      Ignored at the ring node; it responds as for a
-                                                       write. The core copy is unchanged.
-Ring write of the enable while the line drains         Taken. The line becomes active with the ring's
-                                                       values once it is drained.
-=====================================================  ==============================================
+=======================================================  ==============================================
+Case                                                     Outcome
+=======================================================  ==============================================
+ACK and NACK for one SID in consecutive messages         In arrival order. ACK first: the NACK finds the
+                                                         SID not held and is counted. NACK first: a
+                                                         replay is listed. An ACK in the next clk_div4
+                                                         cycle cancels it; a later ACK may find it
+                                                         committed, and the replay is then sent.
+Two NACKs for one SID                                    One replay. The second NACK changes nothing and
+                                                         is not counted.
+NACK for a DTU that is aged out in the same cycle        Events are serial. If the grant that ages it is
+                                                         processed first, the NACK is counted as
+                                                         unmatched. Otherwise a replay is listed and then
+                                                         cancelled by the release. The order is free.
+ACK or ageing of a DTU whose replay is committed         The replay is sent whole. The slot is freed after
+                                                         it is sent.
+ACK or NACK for a DTU still being written or sent once   Not held: counted, no change.
+NACK for a SID held by no line's window                  Counted, no change.
+Disable of a line with listed and committed replays      Listed replays are cancelled, committed ones are
+                                                         sent.
+Packer write and transmit read on one bank               The write goes first, the read waits one cycle.
+Two partitions' DTUs ready on one bank                   Served in turn; each bus sends whole DTUs.
+Grant of a new DTU and commit of a replay, one           The replay takes credit first. A new DTU of
+partition                                                another partition may still be granted.
+Ring write to the configuration of an active line        Ignored at the ring node; it responds as for a
+                                                         write. The core copy is unchanged.
+Ring write of the enable while the line drains           Taken. The line becomes active with the ring's
+                                                         values once it is drained.
+=======================================================  ==============================================
 
 Mapper streams
 --------------

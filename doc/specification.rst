@@ -114,16 +114,16 @@ consecutive DTUs belong to different lines. Throughput is counted at the
 framer port as ``100 x (sum of Q x N over accepted DTUs + changes of line) /
 clk_core cycles`` over a measurement window, and must reach 99.
 
-=================================  ===============  ========================
-Stage                              Peak rate        Needed at full load
-=================================  ===============  ========================
-Framer port, 16 bits at clk_div2   1 byte/ns        ``K/N`` byte/ns
-Encoder                            1 byte/ns        1 byte/ns
-Queue banks, 8 at clk_div2         128 bytes/ns     1 byte/ns plus replays
-Queue bus, 64 bits at clk_div2     4 bytes/ns       0.25 byte/ns each
-Interleaver, one RMW per byte      0.5 byte/ns      0.25 byte/ns each
-Mapper stream, 16 bits at clk_div4 0.5 byte/ns      0.25 byte/ns each
-=================================  ===============  ========================
+===================================  ===============  ========================
+Stage                                Peak rate        Needed at full load
+===================================  ===============  ========================
+Framer port, 16 bits at clk_div2     1 byte/ns        ``K/N`` byte/ns
+Encoder                              1 byte/ns        1 byte/ns
+Queue banks, 8 at clk_div2           128 bytes/ns     1 byte/ns plus replays
+Queue bus, 64 bits at clk_div2       4 bytes/ns       0.25 byte/ns each
+Interleaver, one RMW per byte        0.5 byte/ns      0.25 byte/ns each
+Mapper stream, 16 bits at clk_div4   0.5 byte/ns      0.25 byte/ns each
+===================================  ===============  ========================
 
 The encoder runs at full rate when all of these hold:
 

@@ -210,27 +210,27 @@ Module ports carry exactly the names above. Clock ports are named
 packed arrays, for example ``logic [LINES-1:0][7:0] cfg_n``. The remaining
 connections are:
 
-========================================  ============================================
-Signals                                   Between
-========================================  ============================================
-``bank_ce[7:0]``, ``bank_we[7:0]``,       transmit and the bank wrappers ``u_bank0``
-``bank_addr[7:0][7:0]``,                  to ``u_bank7`` in ``rsi_top``
+==========================================  ============================================
+Signals                                     Between
+==========================================  ============================================
+``bank_ce[7:0]``, ``bank_we[7:0]``,         transmit and the bank wrappers ``u_bank0``
+``bank_addr[7:0][7:0]``,                    to ``u_bank7`` in ``rsi_top``
 ``bank_wdata[7:0][255:0]``,
 ``bank_rdata[7:0][255:0]``
-``qb_valid[3:0]``, ``qb_data[3:0][63:0]``,  transmit (registered) and the partition pins
+``qb_valid[3:0]``, ``qb_data[3:0][63:0]``,    transmit (registered) and the partition pins
 ``qb_line[3:0][1:0]``, ``qb_first[3:0]``,
 ``qb_last[3:0]``
-``cr_valid[3:0]``                         partition pins to transmit, which registers
-                                          them on clk_div2
-``credit_return[3:0]``                    transmit to arbiter, on clk_div2, one pulse
-                                          per freed entry
-``ring_in_*``, ``ring_out_*``             ring node chain: top ports, top node,
-                                          ``u_group0`` to ``u_group3``
-``ring_return_valid``,                    ``u_group3`` back to the top node, which
-``ring_return_data[15:0]``                registers it onto the ``ring_out_*`` ports
-``part_rst_core_n``, ``part_rst_ring_n``,  top ``rsi_clocks`` to the partition pins
+``cr_valid[3:0]``                           partition pins to transmit, which registers
+                                            them on clk_div2
+``credit_return[3:0]``                      transmit to arbiter, on clk_div2, one pulse
+                                            per freed entry
+``ring_in_*``, ``ring_out_*``               ring node chain: top ports, top node,
+                                            ``u_group0`` to ``u_group3``
+``ring_return_valid``,                      ``u_group3`` back to the top node, which
+``ring_return_data[15:0]``                  registers it onto the ``ring_out_*`` ports
+``part_rst_core_n``, ``part_rst_ring_n``,    top ``rsi_clocks`` to the partition pins
 ``part_align``
-========================================  ============================================
+==========================================  ============================================
 
 The partition instances are ``u_group0`` to ``u_group3`` (partition ``K``
 serves stream ``K``). In ``rsi_line_group`` the interleavers are ``u_il0`` to

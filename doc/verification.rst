@@ -591,15 +591,15 @@ on the partition netlist. The trace fails when:
 * the two stages of a synchronizer are not consecutive on a chain;
 * a cell of the netlist has no simulation model.
 
-=========================  ===================================  ===================================
-Input                      Partition                            Top
-=========================  ===================================  ===================================
-``test_mode``, ``scan_en``  high                                high
-Clocks                     scan_clk (10 ns) on ``clk_core``     ``scan_clk`` (10 ns), ``clk_core``
-                           and ``clk_ring``                     and ``clk_ring`` low
-Resets                     ``rst_core_n``, ``rst_ring_n`` high  ``rst_core_n``, ``rst_ring_n`` high
-Other inputs               low                                  low
-=========================  ===================================  ===================================
+===========================  ===================================  ===================================
+Input                        Partition                            Top
+===========================  ===================================  ===================================
+``test_mode``, ``scan_en``    high                                high
+Clocks                       scan_clk (10 ns) on ``clk_core``     ``scan_clk`` (10 ns), ``clk_core``
+                             and ``clk_ring``                     and ``clk_ring`` low
+Resets                       ``rst_core_n``, ``rst_ring_n`` high  ``rst_core_n``, ``rst_ring_n`` high
+Other inputs                 low                                  low
+===========================  ===================================  ===================================
 
 Each chain gets its own 32-bit LFSR sequence, twice as long as the longest
 chain. The bench drives ``scan_in`` and samples ``scan_out`` on the falling

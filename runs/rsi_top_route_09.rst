@@ -85,6 +85,25 @@ Next: reduce the wiring that crosses the channel's entrance. The nets
 through the west mouth include the queue buses and the transmit logic that
 feeds them, the ring path into ``u_group0``, and registers of the queue
 controller, whose 3,651 flip-flops the placer spreads over the whole top
-(west region, both peripheries and the east end). Keeping the queue
-controller in the west region, beside the banks and the transmit engine,
-would take its wires out of the channel. This was not tried.
+(west region, both peripheries and the east end).
+
+One way to keep them together was tried in a development session of
+global placement alone (the flow's ``global_placement`` command on
+``3_2_place_iop.odb``, 4 threads): a placement region over the west part
+of the top (x 2.2 to 180 um, the banks' side) for the 3,642 registers of
+``u_queue``. It made the placer's routing estimate far worse, so it is not
+in the flow:
+
+====================  =========================  ========
+Global placement      Routing overflow           HPWL
+====================  =========================  ========
+As in the flow        1,566 on 37.6% of tiles    476 mm
+Queue region, west    101,653 on 60.4% of tiles  1,365 mm
+====================  =========================  ========
+
+The west part holds the eight banks, so the region left the queue
+controller little free area, and its logic still reaches the ingress,
+arbiter and transmit engine elsewhere. The cut through the channel's
+entrance is fixed by the floorplan (channels of at most 12 um by the
+specification), so the wiring that must cross it has to shrink. No way of
+doing that was found in this run.
