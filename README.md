@@ -221,10 +221,11 @@ Open (skew and the ratio crossings stand in `signoff/pending` with their figures
   What is left is a cut at the channel's west entrance, 12 to 20 tracks
   over in a column of gcells just east of the partitions' edge, where
   every west to east wire of the top passes (route 03 routed in 692 mm
-  with no overflow). The next step is to take wires out of the channel,
-  for example by keeping the queue controller, whose flip-flops the
-  placer spreads over the whole top, beside the banks and the transmit
-  engine (`runs/rsi_top_route_09.rst`).
+  with no overflow). The wiring that crosses the channel has to shrink,
+  since the channel's width is fixed. A placement region that kept the
+  queue controller's registers on the banks' side, tried at global
+  placement alone, made the placer's routing estimate far worse (overflow
+  1,566 to 101,653), so it is not in the flow (`runs/rsi_top_route_09.rst`).
 * The ratio-crossing skew pair by pair on a routed top (the check is in
   place, see above).
 * Skew within a clock, on the release 1.1 pair: clk_div2 and clk_div4
