@@ -695,7 +695,12 @@ limit must also have a timed path between its registers, and the count of
 pairs that have none (such as a scan connection) is printed. Only the 200
 worst pairs over the limit are searched, and the rest count as over. Min and
 Max cover every pair. The pairs over the limit are listed in
-``crossing_pairs_over.txt``. The 450 to 500 ps window of the plan is
+``crossing_pairs_over.txt``. In a development session on the partition's
+tree-stage database alone, with a limit of 5 ps, the check failed for
+clk_core to clk_div4 setup (56 pairs into 31 endpoints, up to 6.3 ps, from
+``u_clocks.core_rst`` to ``u_framer.fifo_read[0]``), where the check of one
+path per endpoint passed (3.9 to 4.1 ps). It has not run on a routed top
+of the current RTL. The 450 to 500 ps window of the plan is
 reported without failing. Both scripts write to ``build/flat/`` (``--out``
 to change it), run every session at once unless ``--jobs`` limits them, and
 end with a line ``N passed, M failed``. ``--no-spef`` and ``--ideal-clocks``
