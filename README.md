@@ -97,7 +97,7 @@ repair; the targets table below is that pair's.
   empty HOME in 31.1 minutes, while the top's global routing ran beside
   it (the window-read proof alone took 11 minutes). Coverage of the top:
   100% of lines and 98.9% of branches. The commits after it change only
-  run records and documents.
+  run records, documents and the pending list.
 
 ## Targets and results
 
