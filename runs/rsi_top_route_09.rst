@@ -81,29 +81,48 @@ The flow at this commit therefore stops at global routing.
 Not done: detailed routing, the ECO stages, sign-off, flat timing, the
 clock report and the exit criteria.
 
-Next: reduce the wiring that crosses the channel's entrance. The nets
-through the west mouth include the queue buses and the transmit logic that
-feeds them, the ring path into ``u_group0``, and registers of the queue
-controller, whose 3,651 flip-flops the placer spreads over the whole top
-(west region, both peripheries and the east end).
+Next: reduce the wiring that crosses the channel's entrance. In the
+failed database of attempt 09c, 662 nets have a horizontal guide (M2, M4
+or M6) through the column at x = 183.0 to 186.5 um, y = 118.5 to
+131.0 um. Traced through buffers to their named source, or forward to the
+first named registers for unnamed logic:
 
-One way to keep them together was tried in a development session of
-global placement alone (the flow's ``global_placement`` command on
-``3_2_place_iop.odb``, 4 threads): a placement region over the west part
-of the top (x 2.2 to 180 um, the banks' side) for the 3,642 registers of
-``u_queue``. It made the placer's routing estimate far worse, so it is not
-in the flow:
+==================================================  =========
+Nets through the column                             Count
+==================================================  =========
+Queue bus data to the partitions and its logic      225
+Queue controller registers and logic into them      about 280
+Clock, scan enable, ring and partition pins         about 25
+Not traced within six levels                        103
+==================================================  =========
 
-====================  =========================  ========
-Global placement      Routing overflow           HPWL
-====================  =========================  ========
-As in the flow        1,566 on 37.6% of tiles    476 mm
-Queue region, west    101,653 on 60.4% of tiles  1,365 mm
-====================  =========================  ========
+The queue controller's 3,651 flip-flops are spread over the whole top
+(west region, both peripheries and the east end), so much of its own
+wiring crosses the channel's entrance.
 
-The west part holds the eight banks, so the region left the queue
-controller little free area, and its logic still reaches the ingress,
-arbiter and transmit engine elsewhere. The cut through the channel's
-entrance is fixed by the floorplan (channels of at most 12 um by the
-specification), so the wiring that must cross it has to shrink. No way of
-doing that was found in this run.
+Keeping them together was tried in development sessions of global
+placement alone (the flow's ``global_placement`` command on
+``3_2_place_iop.odb``, 4 threads), with the 3,642 registers of ``u_queue``
+in one placement region. The placer's routing estimate:
+
+========================  =========================  ========
+Global placement          Routing overflow           HPWL
+========================  =========================  ========
+As in the flow            1,566 on 37.6% of tiles    476 mm
+Queue region, west        101,653 on 60.4% of tiles  1,365 mm
+Queue region, north band  8,421 on 46.8% of tiles    1,024 mm
+Queue region, east        2,730 on 35.0% of tiles    659 mm
+========================  =========================  ========
+
+The north band is y 216 to 247.8 um over the whole width, and the east
+region x 186.5 to 497.8 um, east of the channel's entrance. Only the east
+region overflowed fewer of the estimate's tiles, with more wire. The
+estimate does not measure the cut at the entrance itself, and none of
+these regions was taken to global routing.
+
+The west part (x 2.2 to 180 um) holds the eight banks, so that region
+left the queue controller little free area, and its logic still reaches
+the ingress, arbiter and transmit engine elsewhere. The cut through the
+channel's entrance is fixed by the floorplan (channels of at most 12 um by
+the specification), so the wiring that must cross it has to shrink. The
+east region is the one worth taking to global routing next.
