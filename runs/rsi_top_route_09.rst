@@ -117,12 +117,14 @@ Queue region, east        2,730 on 35.0% of tiles    659 mm
 The north band is y 216 to 247.8 um over the whole width, and the east
 region x 186.5 to 497.8 um, east of the channel's entrance. Only the east
 region overflowed fewer of the estimate's tiles, with more wire. The
-estimate does not measure the cut at the entrance itself, and none of
-these regions was taken to global routing.
+estimate does not measure the cut at the entrance itself. Taken on to
+detailed placement, the east region could not be legalized
+(``DPL-0017 cannot place instance u_queue.win_sid[6][6]``), because it
+leaves the queue controller only the narrow rows around the partitions,
+so none of these regions reached global routing.
 
 The west part (x 2.2 to 180 um) holds the eight banks, so that region
 left the queue controller little free area, and its logic still reaches
 the ingress, arbiter and transmit engine elsewhere. The cut through the
 channel's entrance is fixed by the floorplan (channels of at most 12 um by
-the specification), so the wiring that must cross it has to shrink. The
-east region is the one worth taking to global routing next.
+the specification), so the wiring that must cross it has to shrink.
