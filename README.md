@@ -222,10 +222,13 @@ Open (skew and the ratio crossings stand in `signoff/pending` with their figures
   over in a column of gcells just east of the partitions' edge, where
   every west to east wire of the top passes (route 03 routed in 692 mm
   with no overflow). The wiring that crosses the channel has to shrink,
-  since the channel's width is fixed. A placement region that kept the
-  queue controller's registers on the banks' side, tried at global
-  placement alone, made the placer's routing estimate far worse (overflow
-  1,566 to 101,653), so it is not in the flow (`runs/rsi_top_route_09.rst`).
+  since the channel's width is fixed. About 280 of the 662 nets through
+  the cut are the queue controller's, whose flip-flops the placer spreads
+  over the whole top. Placement regions that kept them together, tried at
+  global placement alone, did not help: on the banks' side the placer's
+  routing estimate rose from 1,566 to 101,653 overflow, over the north
+  band to 8,421, and east of the entrance it could not be legalized
+  (`runs/rsi_top_route_09.rst`).
 * The ratio-crossing skew pair by pair on a routed top (the check is in
   place, see above).
 * Skew within a clock, on the release 1.1 pair: clk_div2 and clk_div4
