@@ -62,3 +62,31 @@ foreach row {lower upper} {
     set x [expr {[lindex $placed 0] + $bank_width + ($orient eq "MY" ? $channel : $pair_gap)}]
   }
 }
+
+# Keep the global placer out of the channels between the partitions
+# The partitions block M1 to M6, so every west to east wire of the top
+# enters the spine channel at the partitions' west edge. Left free, the
+# placer put about 9,000 cells into the spine channel east of that edge and
+# into the channel between the partition columns, and their wiring to the
+# west overflowed global routing in a cut at the channel's entrance
+# (route 09). Soft blockages leave these channels to the wires that must
+# run there, and to the buffers that repair and the clock tree put on them,
+# which legalization still places.
+set box_of {}
+foreach partition $partitions {
+  set box [$partition getBBox]
+  lappend box_of [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+lassign [lindex $box_of 0] p0_xlo p0_ylo p0_xhi p0_yhi
+lassign [lindex $box_of 1] p1_xlo p1_ylo p1_xhi p1_yhi
+lassign [lindex $box_of 2] p2_xlo p2_ylo p2_xhi p2_yhi
+lassign [lindex $box_of 3] p3_xlo p3_ylo p3_xhi p3_yhi
+foreach {name xlo ylo xhi yhi} [list \
+  spine $p3_xlo $p3_yhi $p1_xhi $p0_ylo \
+  columns $p3_xhi $p3_ylo $p2_xlo $p0_yhi] {
+  set blockage [odb::dbBlockage_create $block $xlo $ylo $xhi $yhi]
+  $blockage setSoft
+  utl::info FLW 933 [format "Soft placement blockage over the %s channel: (%.3f %.3f) to (%.3f %.3f) um." \
+    $name [expr {double($xlo) / $units}] [expr {double($ylo) / $units}] \
+    [expr {double($xhi) / $units}] [expr {double($yhi) / $units}]]
+}
