@@ -221,15 +221,16 @@ with ``+period_ns=1`` added last. A run passes when its last line is
        partition 0 and a third waits for it. That DTU leaves room in the
        ingress FIFO, so the DTU of the line behind it is reached and waits
        at the ingress head. The line is disabled at the top and must read
-       neither active nor drained while that DTU waits. Once the stream
-       runs, the DTU must be granted before the top reads drained and leave
-       with the line's next SID. Line 0 is then checked in the same way,
-       with N = 64 and its first DTU ACKed, behind a DTU of line 4 with
-       N = 18, R = 16, Q = 8. Unused addresses read 0, and a request for
-       node 6 comes back as a request. 260 dropped DTUs wrap
-       FRAMING_ERRORS.
+       neither active nor drained while that DTU waits. Its top LINE_R is
+       then written to R + 4 (modulo 17), which must read back. Once the
+       stream runs, the DTU must be granted before the top reads drained and
+       leave with the line's next SID, coded with the old R. Line 0 is then
+       checked in the same way, with N = 64 and its first DTU ACKed, behind
+       a DTU of line 4 with N = 18, R = 16, Q = 8. Unused addresses read 0,
+       and a request for node 6 comes back as a request. 260 dropped DTUs
+       wrap FRAMING_ERRORS.
      - Line disable, enabling and reconfiguring a line, register ring,
-       review 12
+       configuration crossing, review 12
    * - ``+test=corners``
      - Line 3 has I = 16, M = 17 (2,040 of its 2,048 interleaver bytes).
        Lines 12 and 14 have I = 16 and are disabled with data still in their
@@ -803,6 +804,11 @@ The bench settles these points, which the specification leaves open:
 * NACK then ACK of one SID in consecutive clk_div4 cycles gives no replay. One
   cycle or more apart, the replay may have been committed, and it may or may
   not go out.
+* A write to offsets 1 to 4 of a line that is disabled but not yet drained is
+  taken at the node and reads back. The line's DTUs reached before the
+  disable are still coded with the old values, because the core copy is
+  loaded only as the line becomes active (*RSI block specification*,
+  section Configuration crossing).
 
 What is not covered
 -------------------

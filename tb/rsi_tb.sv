@@ -2428,6 +2428,8 @@ module rsi_tb;
     framer_dtu ahead[3];
     framer_dtu behind;
     int stream;
+    int new_r;
+    int read_r;
     stream = part_of(waiter);
 
     // Hold the waiter's DTU for credit, then offer line l's DTU behind it
@@ -2443,6 +2445,16 @@ module rsi_tb;
     ring_write(0, 8 * l, 0);
     ring_flush();
     top_enable[l] = 0;
+
+    // Write another R while the line drains. The node takes it, because the enable is 0, but
+    // the core copy is loaded only as the line becomes active again, so the waiting DTU of the
+    // old activation must still be coded with the old R.
+    new_r = (top_ring[l].r + 4) % 17;
+    ring_write(0, 8 * l + 2, new_r);
+    ring_read(0, 8 * l + 2, read_r);
+    check(read_r == new_r, $sformatf("line %0d LINE_R reads %0d after a write of %0d while it drains",
+                                     l, read_r, new_r));
+    top_ring[l].r = new_r;
     check_top_waiting(l, 3, 0, "while its DTU waits at the ingress head");
 
     // Release the stream and finish the documented sequence
