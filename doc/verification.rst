@@ -333,7 +333,9 @@ The sign-off's mutants check (``make mutants``) draws mutants of the RTL as
 Yosys reads it, without assertions, and runs the twelve runs above on each
 of them. A mutant is caught when a run fails or hangs. The first rounds at the
 top left three survivors (``runs/mutants_01.rst``). Two are now caught by
-``+test=resets``, and the third is proved to change no output.
+``+test=resets``, and the third is proved to change no output. Two later
+survivors of the control draw are in the last rows. One is caught by
+``+test=config``, and the other only delays the ingress by one cycle.
 
 =====================================  =================================  ====================
 Mutant                                 Effect                             Answer
@@ -346,6 +348,12 @@ count stuck at 1 during a core reset   through a core reset, so its       ``+tes
                                        cycles, and ends it at 1
 ``u_group1.u_framer``, ``div4_seen``   none at any output                 proved, see below
 inverted
+``u_ring.g_top.copy_r``, load          the core copy of R follows the     caught by
+condition inverted                     ring-side R except as the line     ``+test=config``
+                                       becomes active
+``u_ingress.after_div2_edge``          the ingress sees each FIFO write   survives, shown to
+inverted as the guard of               one clk_core cycle later           be a one-cycle
+``write_pointer_core``                                                    delay, see below
 =====================================  =================================  ====================
 
 Ring reset
@@ -415,6 +423,90 @@ Guard in the copy           Expected           Result
 The second row shows that ``div4_seen`` and the enable of ``fifo_read_seen``
 serve no function, because the outputs are the same without them. The RTL is
 frozen, so they stay.
+
+Core copy of R in the top ring node
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top ring node loads its core copy of a line's configuration in the cycle
+in which the line becomes active. With the load condition of ``copy_r``
+inverted, the copy of R follows the ring-side register in every other cycle.
+The node ignores writes to R while the line's enable is set, so the two
+copies differ only after a write while the line is disabled, or after a ring
+reset. The arbiter reads R when it takes a DTU from the ingress head, so a
+DTU that was reached before the disable and waits there is coded with the
+new R.
+
+``+test=config`` now writes a new R at the top while each of the 16 lines
+drains with a DTU at the ingress head. On a copy of the RTL with the
+condition inverted for every line, the run fails at the first of them::
+
+   line 1 SID 2 matches no offered DTU, first difference against DTU 342 at byte 52 (9a, expected 41)
+
+Byte 52 is the first parity byte under the new R of 12, where the old R of 8
+still gives a message byte. The RTL passes. A ring reset, which sets R to 16
+while a line is still active, would show the same difference, and is not
+checked for it.
+
+Write pointer crossing of the ingress
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ingress copies the FIFO's clk_div2 write pointer into
+``write_pointer_core`` in the clk_core cycle after each clk_div2 edge, which
+``after_div2_edge`` marks. With the guard inverted, the copy is taken in
+every other cycle, the last time at the clk_core edge that is also the
+clk_div2 edge, where the pointer still holds its old value. Every change of
+the pointer therefore reaches the head search and the fetch exactly one
+clk_core cycle later. A DTU is reached a cycle later, its bytes reach the
+encoder a cycle later when the FIFO had run empty, and ``fr_ready`` can fall
+one clk_div2 cycle sooner, because the read pointer that it is compared with
+moves later.
+
+None of this breaks a stated requirement. The framing rules, SIDs, order and
+counters depend only on the order of the words, the block still takes every
+word that arrives while ``fr_ready`` is high, and no document gives a latency
+from the framer port to the look-up, the encoder or the mapper streams. The
+throughput condition holds with the FIFO kept full, where a word is seen long
+before it is needed. A test at the ports could catch the mutant only through
+cycle counts that the documents do not give, so none was written. On the
+twelve runs the mutant passes with the RTL's figures: ``throughput_pct``
+100.00, ``throughput_deep_pct`` 92.04, 100.00 in every short-DTU
+measurement, and the same cycles per DTU on every line.
+
+The mutant changes the ingress's outputs, so it cannot be proved to change
+none. ``scripts/prove_pointer_copy.sh`` proves instead that it is the RTL
+with the copy one clk_core cycle later. The harness
+``tests/formal/ingress_pointer_copy.sv`` runs ``rsi_clocks`` in its
+partition form, whose phase counter and reset pipeline end as the top's do,
+and two ingress copies on the same inputs. It asserts all 40 output bits
+equal in every step, from a start of zeros and with the core reset held for
+at least 8 cycles. The reference is the RTL with
+``tests/formal/ingress_copy_delayed.patch`` applied, which passes the RTL's
+copy through one more clk_core register before the head search and the
+fetch. The patch must apply without fuzz.
+
+For that reference the harness also asserts every register pair of the two
+copies equal, and the reference's copy equal to the write pointer in every
+cycle that follows no clk_div2 edge outside a reset. These lemmas are proved
+together with the outputs. Without them ``abc pdr`` had not finished when
+the script's limit of 1,800 s stopped it. The RTL's own assertions are removed, because the harness leaves the
+arbiter's and encoder's inputs free. The harness reads the copies' registers
+by name, so it is elaborated by the SystemVerilog reader, and the solver's
+step clock comes from ``tests/formal/formal_step_clock.v``, which replaces a
+stub of the same name.
+
+=============================  ============  =============  ==========================================
+Reference                      Copy          Expected       Result
+=============================  ============  =============  ==========================================
+RTL, copy one cycle later      the mutant    equal outputs  PASS, 155 s
+RTL                            the mutant    a difference   FAIL at step 19, 16 s (``lines_reached[12]``
+                                                            rises a cycle earlier in the RTL)
+RTL, copy one cycle later      RTL           a difference   FAIL at step 19, 49 s
+=============================  ============  =============  ==========================================
+
+The second row shows that the mutant is not equivalent at the ingress's
+outputs, and the third that the lemmas leave the proof able to fail. That a
+one-cycle delay meets every requirement of the documents is not proved. It
+rests on the reading above and on the benches.
 
 Window read of the queue controller
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,0 +1,12 @@
+// Clock of the solver's steps
+module formal_step_clock (
+  output reg clk
+);
+
+  initial clk = 1'b0;
+
+  always @($global_clock) begin
+    clk <= !clk;
+  end
+
+endmodule
