@@ -106,7 +106,8 @@ Runs
 
 The runner starts the bench once for each entry, from the repository root,
 with ``+period_ns=1`` added last. A run passes when its last line is
-``BENCH PASS``. Wall times were measured on the RTL with Verilator 5.046.
+``BENCH PASS``. Wall times were measured on the RTL with Verilator 5.046,
+while other jobs loaded the machine.
 
 .. list-table::
    :header-rows: 1
@@ -269,10 +270,10 @@ Results on the RTL
      - Wall time
      - Result
    * - ``+test=workload``
-     - 0.5 s
+     - 0.3 s
      - passes, ``throughput_pct`` 100.00
    * - ``+test=workload +deep``
-     - 1.4 s
+     - 2.2 s
      - passes, ``throughput_deep_pct`` 92.04. Short DTUs reach 100.00 at
        N = 12, 13 and 16, and 100.00 at N = 12 with RRC messages for random
        lines and for line 0
@@ -280,19 +281,19 @@ Results on the RTL
      - 0.6 s
      - passes
    * - ``+test=random +seed=2``
-     - 1.2 s
+     - 1.0 s
      - passes
    * - ``+test=replay``
-     - 0.7 s
+     - 1.2 s
      - passes
    * - ``+test=models``
-     - 0.2 s
+     - 0.1 s
      - passes
    * - ``+test=resets``
-     - 0.4 s
+     - 0.6 s
      - passes
    * - ``+test=resets +seed=4 +verilator+rand+reset+2 +verilator+seed+4``
-     - 0.01 s
+     - 0.6 s
      - passes. The RTL's assertions now wait for a first reset. Before
        that, the edge-spacing assertions of ``rsi_clocks`` and one of
        ``rsi_stage_buffer`` fired at 1 ns on the random power-up state.
@@ -300,16 +301,16 @@ Results on the RTL
      - 0.1 s
      - passes
    * - ``+test=config``
-     - 0.8 s
+     - 1.1 s
      - passes
    * - ``+test=corners``
-     - 0.6 s
+     - 0.4 s
      - passes
    * - ``+test=vectors``
-     - 0.2 s
+     - 0.1 s
      - passes
    * - all twelve
-     - about 7 s
+     - about 8.4 s
      -
 
 With ``+deep`` the workload gives line 15 a DTU of N = 255, Q = 2, which
@@ -498,9 +499,9 @@ stub of the same name.
 Reference                      Copy          Expected       Result
 =============================  ============  =============  ==========================================
 RTL, copy one cycle later      the mutant    equal outputs  PASS, 155 s
-RTL                            the mutant    a difference   FAIL at step 19, 16 s (``lines_reached[12]``
-                                                            rises a cycle earlier in the RTL)
-RTL, copy one cycle later      RTL           a difference   FAIL at step 19, 49 s
+RTL                            the mutant    a difference   FAIL at step 19, 25 s (the RTL reaches a
+                                                            DTU one cycle earlier)
+RTL, copy one cycle later      RTL           a difference   FAIL at step 31, 74 s
 =============================  ============  =============  ==========================================
 
 The second row shows that the mutant is not equivalent at the ingress's
@@ -558,9 +559,9 @@ the script as well. CI runs the script.
 Results
 ~~~~~~~
 
-The last two rows are runs of ``signoff run signoff/rsi_top.toml --only
-lock,design,bench,mutants -j 2`` with the default draw, the same as in the
-first rounds.
+The last three rows are runs of ``signoff run signoff/rsi_top.toml --only
+lock,design,bench,mutants`` with the default draw, the same as in the first
+rounds, the last of them with ``-j 4`` and the others with ``-j 2``.
 
 ===============================  ===============  ==============  ===================
 Bench                            All draw         Control draw    Survivors, all draw
@@ -568,15 +569,25 @@ Bench                            All draw         Control draw    Survivors, all
 First rounds, last               27 of 30 (90%)   18 of 20 (90%)  2, 11, 14
 Ring reset check                 28 of 30 (93%)   18 of 20 (90%)  2, 11
 Ring and reset edge checks       29 of 30 (97%)   18 of 20 (90%)  2
+R written while a line drains    29 of 30 (97%)   19 of 20 (95%)  2
 ===============================  ===============  ==============  ===================
 
-In the last run the twelve runs took 225 s to build and pass, and the
-mutants 1,051 s. Mutants 11 and 14 fail both resets runs on copies of the
-RTL with the same change (``map2 changed off the reset's clk_div4 edges, 6
+In the run of the third row the twelve runs took 225 s to build and pass,
+and the mutants 1,051 s. Mutants 11 and 14 fail both resets runs on copies
+of the RTL with the same change (``map2 changed off the reset's clk_div4 edges, 6
 cycles after rst_core_n fell`` and ``ring_out_valid is 1 at clk_ring edge 4
 after rst_ring_n fell``), and the RTL passes all twelve runs. The control
 draw still has two survivors, the ingress's ``after_div2_edge`` (96) and the
 top ring node's copy condition (105). Neither was looked at in this pass.
+
+The last row is the run at commit ``d064eed``, in which the twelve runs took
+499 s to build and pass and the mutants 1,454 s. In this run, 105 of the
+control draw is an arbiter mutant that the sign-off proved equivalent, and
+the copy condition is 106, which fails ``+test=config``. Both draws set
+mutants aside by rule (17 and 18 of the whole draw, 95 of the control draw).
+The survivors are ``div4_seen`` (2) and the ingress's ``after_div2_edge``
+(96), which delays the ingress by one clk_core cycle and no more (see *Write
+pointer crossing of the ingress*).
 
 Divider phase bench
 -------------------
@@ -933,3 +944,9 @@ What is not covered
   pulse.
 * Timing-dependent outcomes (order free) are accepted as either outcome, so
   they do not prove that both can occur.
+* No latency from the framer port is checked, because the documents give
+  none. A copy of the RTL that sees each ingress FIFO write one cycle later
+  passes every run (see *Write pointer crossing of the ingress*).
+* The core copy of R is checked against a write while the line drains, but
+  not against a ring reset with a DTU of R other than 16 at the ingress
+  head.

@@ -86,10 +86,12 @@ repair; the targets table below is that pair's.
   change no output) and two in the control draw: the clk_core phase at
   which the ingress copies the FIFO's write pointer (`rsi_ingress.sv:142`)
   and the load condition of the ring node's core copy of R
-  (`rsi_ring_node.sv:183`). By reading of the RTL, the first moves the
-  copy by one cycle, and the second copies R in every cycle but the one of
-  activation, while a write to an active line's R is ignored. No test was
-  written for them.
+  (`rsi_ring_node.sv:183`). The config run now writes a new R while each
+  line drains with a DTU at the ingress head, which catches the second:
+  29 of 30 and 19 of 20 at `d064eed`. The first survives. It makes the
+  ingress see each FIFO write one clk_core cycle later and no more, which
+  `scripts/prove_pointer_copy.sh` proves, and no document states a
+  latency that this breaks.
 * The unit benches pass, 10 of 10 (`make units`). The clock bench's
   reference had not followed the phase counter's load in the last reset
   cycle and failed since that change; it now does.
