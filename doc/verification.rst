@@ -106,7 +106,8 @@ Runs
 
 The runner starts the bench once for each entry, from the repository root,
 with ``+period_ns=1`` added last. A run passes when its last line is
-``BENCH PASS``. Wall times were measured on the RTL with Verilator 5.046.
+``BENCH PASS``. Wall times were measured on the RTL with Verilator 5.046,
+while other jobs loaded the machine.
 
 .. list-table::
    :header-rows: 1
@@ -221,15 +222,16 @@ with ``+period_ns=1`` added last. A run passes when its last line is
        partition 0 and a third waits for it. That DTU leaves room in the
        ingress FIFO, so the DTU of the line behind it is reached and waits
        at the ingress head. The line is disabled at the top and must read
-       neither active nor drained while that DTU waits. Once the stream
-       runs, the DTU must be granted before the top reads drained and leave
-       with the line's next SID. Line 0 is then checked in the same way,
-       with N = 64 and its first DTU ACKed, behind a DTU of line 4 with
-       N = 18, R = 16, Q = 8. Unused addresses read 0, and a request for
-       node 6 comes back as a request. 260 dropped DTUs wrap
-       FRAMING_ERRORS.
+       neither active nor drained while that DTU waits. Its top LINE_R is
+       then written to R + 4 (modulo 17), which must read back. Once the
+       stream runs, the DTU must be granted before the top reads drained and
+       leave with the line's next SID, coded with the old R. Line 0 is then
+       checked in the same way, with N = 64 and its first DTU ACKed, behind
+       a DTU of line 4 with N = 18, R = 16, Q = 8. Unused addresses read 0,
+       and a request for node 6 comes back as a request. 260 dropped DTUs
+       wrap FRAMING_ERRORS.
      - Line disable, enabling and reconfiguring a line, register ring,
-       review 12
+       configuration crossing, review 12
    * - ``+test=corners``
      - Line 3 has I = 16, M = 17 (2,040 of its 2,048 interleaver bytes).
        Lines 12 and 14 have I = 16 and are disabled with data still in their
@@ -268,10 +270,10 @@ Results on the RTL
      - Wall time
      - Result
    * - ``+test=workload``
-     - 0.5 s
+     - 0.3 s
      - passes, ``throughput_pct`` 100.00
    * - ``+test=workload +deep``
-     - 1.4 s
+     - 2.2 s
      - passes, ``throughput_deep_pct`` 92.04. Short DTUs reach 100.00 at
        N = 12, 13 and 16, and 100.00 at N = 12 with RRC messages for random
        lines and for line 0
@@ -279,19 +281,19 @@ Results on the RTL
      - 0.6 s
      - passes
    * - ``+test=random +seed=2``
-     - 1.2 s
+     - 1.0 s
      - passes
    * - ``+test=replay``
-     - 0.7 s
+     - 1.2 s
      - passes
    * - ``+test=models``
-     - 0.2 s
+     - 0.1 s
      - passes
    * - ``+test=resets``
-     - 0.4 s
+     - 0.6 s
      - passes
    * - ``+test=resets +seed=4 +verilator+rand+reset+2 +verilator+seed+4``
-     - 0.01 s
+     - 0.6 s
      - passes. The RTL's assertions now wait for a first reset. Before
        that, the edge-spacing assertions of ``rsi_clocks`` and one of
        ``rsi_stage_buffer`` fired at 1 ns on the random power-up state.
@@ -299,16 +301,16 @@ Results on the RTL
      - 0.1 s
      - passes
    * - ``+test=config``
-     - 0.8 s
+     - 1.1 s
      - passes
    * - ``+test=corners``
-     - 0.6 s
+     - 0.4 s
      - passes
    * - ``+test=vectors``
-     - 0.2 s
+     - 0.1 s
      - passes
    * - all twelve
-     - about 7 s
+     - about 8.4 s
      -
 
 With ``+deep`` the workload gives line 15 a DTU of N = 255, Q = 2, which
@@ -332,7 +334,9 @@ The sign-off's mutants check (``make mutants``) draws mutants of the RTL as
 Yosys reads it, without assertions, and runs the twelve runs above on each
 of them. A mutant is caught when a run fails or hangs. The first rounds at the
 top left three survivors (``runs/mutants_01.rst``). Two are now caught by
-``+test=resets``, and the third is proved to change no output.
+``+test=resets``, and the third is proved to change no output. Two later
+survivors of the control draw are in the last rows. One is caught by
+``+test=config``, and the other only delays the ingress by one cycle.
 
 =====================================  =================================  ====================
 Mutant                                 Effect                             Answer
@@ -345,6 +349,12 @@ count stuck at 1 during a core reset   through a core reset, so its       ``+tes
                                        cycles, and ends it at 1
 ``u_group1.u_framer``, ``div4_seen``   none at any output                 proved, see below
 inverted
+``u_ring.g_top.copy_r``, load          the core copy of R follows the     caught by
+condition inverted                     ring-side R except as the line     ``+test=config``
+                                       becomes active
+``u_ingress.after_div2_edge``          the ingress sees each FIFO write   survives, shown to
+inverted as the guard of               one clk_core cycle later           be a one-cycle
+``write_pointer_core``                                                    delay, see below
 =====================================  =================================  ====================
 
 Ring reset
@@ -415,6 +425,90 @@ The second row shows that ``div4_seen`` and the enable of ``fifo_read_seen``
 serve no function, because the outputs are the same without them. The RTL is
 frozen, so they stay.
 
+Core copy of R in the top ring node
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top ring node loads its core copy of a line's configuration in the cycle
+in which the line becomes active. With the load condition of ``copy_r``
+inverted, the copy of R follows the ring-side register in every other cycle.
+The node ignores writes to R while the line's enable is set, so the two
+copies differ only after a write while the line is disabled, or after a ring
+reset. The arbiter reads R when it takes a DTU from the ingress head, so a
+DTU that was reached before the disable and waits there is coded with the
+new R.
+
+``+test=config`` now writes a new R at the top while each of the 16 lines
+drains with a DTU at the ingress head. On a copy of the RTL with the
+condition inverted for every line, the run fails at the first of them::
+
+   line 1 SID 2 matches no offered DTU, first difference against DTU 342 at byte 52 (9a, expected 41)
+
+Byte 52 is the first parity byte under the new R of 12, where the old R of 8
+still gives a message byte. The RTL passes. A ring reset, which sets R to 16
+while a line is still active, would show the same difference, and is not
+checked for it.
+
+Write pointer crossing of the ingress
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ingress copies the FIFO's clk_div2 write pointer into
+``write_pointer_core`` in the clk_core cycle after each clk_div2 edge, which
+``after_div2_edge`` marks. With the guard inverted, the copy is taken in
+every other cycle, the last time at the clk_core edge that is also the
+clk_div2 edge, where the pointer still holds its old value. Every change of
+the pointer therefore reaches the head search and the fetch exactly one
+clk_core cycle later. A DTU is reached a cycle later, its bytes reach the
+encoder a cycle later when the FIFO had run empty, and ``fr_ready`` can fall
+one clk_div2 cycle sooner, because the read pointer that it is compared with
+moves later.
+
+None of this breaks a stated requirement. The framing rules, SIDs, order and
+counters depend only on the order of the words, the block still takes every
+word that arrives while ``fr_ready`` is high, and no document gives a latency
+from the framer port to the look-up, the encoder or the mapper streams. The
+throughput condition holds with the FIFO kept full, where a word is seen long
+before it is needed. A test at the ports could catch the mutant only through
+cycle counts that the documents do not give, so none was written. On the
+twelve runs the mutant passes with the RTL's figures: ``throughput_pct``
+100.00, ``throughput_deep_pct`` 92.04, 100.00 in every short-DTU
+measurement, and the same cycles per DTU on every line.
+
+The mutant changes the ingress's outputs, so it cannot be proved to change
+none. ``scripts/prove_pointer_copy.sh`` proves instead that it is the RTL
+with the copy one clk_core cycle later. The harness
+``tests/formal/ingress_pointer_copy.sv`` runs ``rsi_clocks`` in its
+partition form, whose phase counter and reset pipeline end as the top's do,
+and two ingress copies on the same inputs. It asserts all 40 output bits
+equal in every step, from a start of zeros and with the core reset held for
+at least 8 cycles. The reference is the RTL with
+``tests/formal/ingress_copy_delayed.patch`` applied, which passes the RTL's
+copy through one more clk_core register before the head search and the
+fetch. The patch must apply without fuzz.
+
+For that reference the harness also asserts every register pair of the two
+copies equal, and the reference's copy equal to the write pointer in every
+cycle that follows no clk_div2 edge outside a reset. These lemmas are proved
+together with the outputs. Without them ``abc pdr`` had not finished when
+the script's limit of 1,800 s stopped it. The RTL's own assertions are removed, because the harness leaves the
+arbiter's and encoder's inputs free. The harness reads the copies' registers
+by name, so it is elaborated by the SystemVerilog reader, and the solver's
+step clock comes from ``tests/formal/formal_step_clock.v``, which replaces a
+stub of the same name.
+
+=============================  ============  =============  ==========================================
+Reference                      Copy          Expected       Result
+=============================  ============  =============  ==========================================
+RTL, copy one cycle later      the mutant    equal outputs  PASS, 155 s
+RTL                            the mutant    a difference   FAIL at step 19, 25 s (the RTL reaches a
+                                                            DTU one cycle earlier)
+RTL, copy one cycle later      RTL           a difference   FAIL at step 31, 74 s
+=============================  ============  =============  ==========================================
+
+The second row shows that the mutant is not equivalent at the ingress's
+outputs, and the third that the lemmas leave the proof able to fail. That a
+one-cycle delay meets every requirement of the documents is not proved. It
+rests on the reading above and on the benches.
+
 Window read of the queue controller
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -465,9 +559,9 @@ the script as well. CI runs the script.
 Results
 ~~~~~~~
 
-The last two rows are runs of ``signoff run signoff/rsi_top.toml --only
-lock,design,bench,mutants -j 2`` with the default draw, the same as in the
-first rounds.
+The last three rows are runs of ``signoff run signoff/rsi_top.toml --only
+lock,design,bench,mutants`` with the default draw, the same as in the first
+rounds, the last of them with ``-j 4`` and the others with ``-j 2``.
 
 ===============================  ===============  ==============  ===================
 Bench                            All draw         Control draw    Survivors, all draw
@@ -475,15 +569,25 @@ Bench                            All draw         Control draw    Survivors, all
 First rounds, last               27 of 30 (90%)   18 of 20 (90%)  2, 11, 14
 Ring reset check                 28 of 30 (93%)   18 of 20 (90%)  2, 11
 Ring and reset edge checks       29 of 30 (97%)   18 of 20 (90%)  2
+R written while a line drains    29 of 30 (97%)   19 of 20 (95%)  2
 ===============================  ===============  ==============  ===================
 
-In the last run the twelve runs took 225 s to build and pass, and the
-mutants 1,051 s. Mutants 11 and 14 fail both resets runs on copies of the
-RTL with the same change (``map2 changed off the reset's clk_div4 edges, 6
+In the run of the third row the twelve runs took 225 s to build and pass,
+and the mutants 1,051 s. Mutants 11 and 14 fail both resets runs on copies
+of the RTL with the same change (``map2 changed off the reset's clk_div4 edges, 6
 cycles after rst_core_n fell`` and ``ring_out_valid is 1 at clk_ring edge 4
 after rst_ring_n fell``), and the RTL passes all twelve runs. The control
 draw still has two survivors, the ingress's ``after_div2_edge`` (96) and the
 top ring node's copy condition (105). Neither was looked at in this pass.
+
+The last row is the run at commit ``d064eed``, in which the twelve runs took
+499 s to build and pass and the mutants 1,454 s. In this run, 105 of the
+control draw is an arbiter mutant that the sign-off proved equivalent, and
+the copy condition is 106, which fails ``+test=config``. Both draws set
+mutants aside by rule (17 and 18 of the whole draw, 95 of the control draw).
+The survivors are ``div4_seen`` (2) and the ingress's ``after_div2_edge``
+(96), which delays the ingress by one clk_core cycle and no more (see *Write
+pointer crossing of the ingress*).
 
 Divider phase bench
 -------------------
@@ -803,6 +907,11 @@ The bench settles these points, which the specification leaves open:
 * NACK then ACK of one SID in consecutive clk_div4 cycles gives no replay. One
   cycle or more apart, the replay may have been committed, and it may or may
   not go out.
+* A write to offsets 1 to 4 of a line that is disabled but not yet drained is
+  taken at the node and reads back. The line's DTUs reached before the
+  disable are still coded with the old values, because the core copy is
+  loaded only as the line becomes active (*RSI block specification*,
+  section Configuration crossing).
 
 What is not covered
 -------------------
@@ -835,3 +944,9 @@ What is not covered
   pulse.
 * Timing-dependent outcomes (order free) are accepted as either outcome, so
   they do not prove that both can occur.
+* No latency from the framer port is checked, because the documents give
+  none. A copy of the RTL that sees each ingress FIFO write one cycle later
+  passes every run (see *Write pointer crossing of the ingress*).
+* The core copy of R is checked against a write while the line drains, but
+  not against a ring reset with a DTU of R other than 16 at the ingress
+  head.
