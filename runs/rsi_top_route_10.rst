@@ -60,3 +60,95 @@ Setup after global routing is the repair step's figure with both corners
 loaded (worst endpoint ``u_queue.ws_slot[4]``, -65.0 ps before its
 repair). The placement setup fell from +109.3 to +4.8 ps, since the
 queue controller's logic now sits west of the partitions with less room.
+
+Detailed routing
+----------------
+
+Detailed routing took 41 minutes on 8 threads (peak 24.9 GB) and ended
+with no violations::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0198] Complete detail routing.
+
+ECO stage
+---------
+
+The ECO stage (``flow/rsi_top/eco.sh``, unchanged) took 9,031 s,
+most of it in the detailed routing after each repair step, each of
+which reran the router's full first passes (10 to 12 minutes each).
+
+=======================  ===================================================================
+Step                     Result, as its own sessions read it
+=======================  ===================================================================
+As routed                fast hold -54.9 ps (40 endpoints), shift hold -1.9 ps, slow setup +21.2 ps
+Hold, fast, func         301 endpoints under the 10 ps margin, 296 hold buffers, 795 nets rerouted
+Hold, fast, shift        1 endpoint, 2 buffers, 3 nets
+Slew and setup, slow     150 slew violations at a 20% margin, 44 cells resized, 120 buffers in 119 nets, 297 nets
+Hold again, fast, func   61 endpoints, 36 buffers, 119 nets
+Hold again, shift        nothing under the margin
+At the end               fast hold +3.5 ps, shift hold +10.4 ps, slow setup +23.4 ps
+=======================  ===================================================================
+
+The worst hold endpoint as routed was a framer port register
+(``u_ingress.port_word[18]``), timed in the stage's func session against
+clk_core's mean arrival as shift mode times it. The detailed routing of
+the first hold step stopped once on ``DRT-1231`` (no access point at
+``u_packer.entry_data[387]/D``), took that net's wires off and routed
+again, and ended with 61 violations after its last iteration. The
+routing of the next step cleared them, and the last routing of the
+stage ended with none. The stage does not check the router's violation
+count after each step.
+
+Clock report as routed
+----------------------
+
+``scripts/clock_report.sh --modes func`` read the database after the first
+hold step (netlist written from ``5_3_routed_before_shift_hold.odb``) with
+the stage's extraction of the top and sign-off 11's netlist and
+extraction of the partition. It is not a sign-off figure, and it is not
+the final ECO result::
+
+    FAIL func SS clk_div2 skew: 111.5 ps with 32.2 ps of common-path credit at max_length12844/Y, limit 100 ps; all sinks from 404.6 to 548.3 ps (143.7 ps)
+    FAIL func SS clk_core->clk_div2 hold skew: 2881 register pairs into 2487 endpoints, 24.7 to 103.4 ps, 1 over 100 ps, worst u_ring.cfg_n[17]$_SDFFE_PP0P_ to u_transmit.qb_data[156]$_DFF_P_
+    FAIL func SS clk_div2->clk_core setup skew: 52047 register pairs into 17613 endpoints, -101.5 to -24.7 ps, 1 over 100 ps, worst u_transmit.qb_data[155]$_DFF_P_ to u_ring.cfg_n[51]$_SDFFE_PP0P_
+    clock_report: 39 passed, 3 failed
+
+=======================  ==================  ==================
+Worst pair, credited     SS                  FF
+=======================  ==================  ==================
+clk_core                 97.7 ps             69.0 ps
+clk_div2                 111.5 ps            86.8 ps
+clk_div4                 58.6 ps             51.7 ps
+Ratio crossings          2 pairs over 100    0 pairs over 100
+Latest insertion         548.3 ps            356.3 ps
+=======================  ==================  ==================
+
+The latest clk_div2 sink, ``u_transmit.qb_data[122]``, stands at
+(331, 220) um, above the channel between the partition columns, and the
+two crossing pairs over the limit end or start at the queue bus registers
+``u_transmit.qb_data[155]`` and ``[156]`` in the south band near x = 330
+um. The 256 queue bus registers stand from x = 87 to 379 um, some in the
+bands north and south of the partitions. Where route 09 placed them was
+not measured.
+
+Final ECO stage
+---------------
+
+The final ECO stage (``flow/rsi_top/eco_final.sh``, unchanged) started
+from the ECO stage's result. Its own sessions read, at its start and
+after each round:
+
+==========  ============  ===================  ==========  ================  ====================
+Point       Setup, SS     Hold, FF func/shift  Slew, SS    Partition pins    Ring gap, shift w/e
+==========  ============  ===================  ==========  ================  ====================
+Start       +23.4 ps      (not read) / +3.5    6 pins      59 over 320 ps    +29.5 / +33.4 ps
+Round 1     +21.0 ps      +9.3 / +9.3 ps       2 pins      0                 -0.5 / -10.0 ps
+Round 2     +20.9 ps      +10.0 / +10.0 ps     1 pin       0                 -0.5 / -10.0 ps
+==========  ============  ===================  ==========  ================  ====================
+
+Round 3 was still in its detailed routing when this record was written,
+so the stage's result, the final report and the GDS of route 10 are not
+in it.
+
+Not done on route 10: sign-off, flat timing, the own checks, the
+exit-criteria record and the clock report on the final result.

@@ -2,19 +2,19 @@ name,figure,value
 rsi_line_group,bench_cycles,38983
 rsi_line_group,bench_throughput_deep_pct,92.04
 rsi_line_group,bench_throughput_pct,100
-rsi_line_group,cell_area_um2,4966.06
+rsi_line_group,cell_area_um2,4975.26
 rsi_line_group,core_area_um2,13749.1
 rsi_line_group,die_area_um2,14271.5
 rsi_line_group,excepted_endpoints,224
 rsi_line_group,exceptions,8
-rsi_line_group,hold_slack_ns,0.00306
+rsi_line_group,hold_slack_ns,0.001404
 rsi_line_group,max_delays_ns,2
 rsi_line_group,period_ns,1
-rsi_line_group,power_mw,33.6914
-rsi_line_group,setup_slack_ns,0.073077
+rsi_line_group,power_mw,33.6957
+rsi_line_group,setup_slack_ns,0.075559
 rsi_line_group,synth_cells,32241
 rsi_line_group,timed_endpoints,23944
-rsi_line_group,wire_length_um,172104
+rsi_line_group,wire_length_um,171548
 rsi_top,bench_cycles,38983
 rsi_top,bench_throughput_deep_pct,92.04
 rsi_top,bench_throughput_pct,100

@@ -22,12 +22,17 @@ is `runs/rsi_line_group_final.png`.
 
 The RTL is the repair of the top (the commits after `9a61b80`): four
 faults of `rsi_top`, each with a test that fails on the RTL before the
-repair and passes now. The partition is unchanged since sign-off 09. No
-layout of the repaired top exists yet: its global routing overflowed in
-four attempts, the last by 2,512 in a cut through the entrance of the
-channel between the partition rows, so the flow of this checkout stops at
-the top's global routing (`runs/rsi_top_grt_04.rst`,
-`runs/rsi_top_route_09.rst`). The last pair
+repair and passes now. The partition is unchanged since sign-off 09 and
+signed off again at this RTL (sign-off 11). The repaired top is laid out
+(route 10, `runs/rsi_top_route_10.rst`): with soft placement blockages
+over the channels between the partitions, its global routing ends with
+no overflow and detailed routing with no violations. Its ECO stage ended
+with setup +23.4 ps at SS and hold +3.5 ps (func) and +10.4 ps (shift)
+at FF, as its own sessions read them. Its final ECO stage had run two of
+its three rounds when this was written (after round 2: setup +20.9 ps,
+hold +10.0 ps at FF in both modes, one cell pin over the slew limit),
+and no GDS of route 10 was written by then. It has not been through
+`signoff run`. The last pair
 signed off together is release 1.1 (tag `v1.1`), of the RTL before the
 repair; the targets table below is that pair's.
 
@@ -68,8 +73,12 @@ repair; the targets table below is that pair's.
 * The clock report judges ratio crossings pair by pair: every
   launch-clock register in the fan-in of a crossing endpoint against that
   endpoint's register, with the common-path credit of the two clock
-  paths. It has not yet run on a routed top. The ratio-crossing figures of
-  route 07 and route 08 below judged one path per endpoint.
+  paths. On route 10 as routed after its first hold step (flow extraction
+  of the top, func mode), 2 pairs miss 100 ps at SS: clk_core to clk_div2
+  hold 103.4 ps (1 of 2,881 pairs) and clk_div2 to clk_core setup
+  -101.5 ps (1 of 52,047). Every other pair, and every pair at FF, is
+  within. The ratio-crossing figures of route 07 and route 08 below
+  judged one path per endpoint.
 * The documents state the window as the SID range from the oldest live
   entry to the newest grant, and settle eight points of the interface
   (NACK then ACK, register bits and ring data words, dropped DTUs, when
@@ -79,27 +88,27 @@ repair; the targets table below is that pair's.
   folder, is SIGNOFF PASS, 29 passed (sign-off 10 at commit `4b08484`,
   `runs/rsi_line_group_signoff_10.rst`), with the setup and hold of
   sign-off 09 (+75.6 and +1.4 ps), its bench being the repaired top's.
-* Mutants of the repaired top: 28 of 30 and 18 of 20 caught at `4b08484`
-  (`signoff run signoff/rsi_top.toml --only lock,design,bench,mutants`),
-  29 of 30 and 18 of 20 in CI at `3415eca`, where the config run catches
-  the `lines_reached` bit. The survivors there are `div4_seen` (proved to
-  change no output) and two in the control draw: the clk_core phase at
-  which the ingress copies the FIFO's write pointer (`rsi_ingress.sv:142`)
-  and the load condition of the ring node's core copy of R
-  (`rsi_ring_node.sv:183`). The config run now writes a new R while each
-  line drains with a DTU at the ingress head, which catches the second:
-  29 of 30 and 19 of 20 at `d064eed`. The first survives. It makes the
-  ingress see each FIFO write one clk_core cycle later and no more, which
-  `scripts/prove_pointer_copy.sh` proves, and no document states a
-  latency that this breaks.
+* Mutants of the repaired top: 29 of 30 and 19 of 20 caught (CI at
+  `d7eec8c`, and `signoff run signoff/rsi_top.toml --only
+  lock,design,bench,mutants` at `d064eed`). The config run catches the
+  `lines_reached` bit, and now also writes a new R while each line drains
+  with a DTU at the ingress head, which catches the load condition of the
+  ring node's core copy of R (`rsi_ring_node.sv:183`). Two survive:
+  `div4_seen` (proved to change no output) and, in the control draw, the
+  clk_core phase at which the ingress copies the FIFO's write pointer
+  (`rsi_ingress.sv:142`). That mutant makes the ingress see each FIFO
+  write one clk_core cycle later and no more, which
+  `scripts/prove_pointer_copy.sh` proves at the ingress, and no document
+  states a latency that this breaks, so no port test can catch it.
 * The unit benches pass, 10 of 10 (`make units`). The clock bench's
   reference had not followed the phase counter's load in the last reset
   cycle and failed since that change; it now does.
-* CI (`.ci/run`, 10 steps) passed on a clean clone of `3415eca` with an
-  empty HOME in 31.1 minutes, while the top's global routing ran beside
-  it (the window-read proof alone took 11 minutes). Coverage of the top:
-  100% of lines and 98.9% of branches. The commits after it change only
-  run records, documents and the pending list.
+* CI (`.ci/run`, 10 steps) passed on a clean clone of `d7eec8c` with an
+  empty HOME in 40.3 minutes, twice its 20-minute aim, while the top's
+  ECO stage ran beside it on 8 threads (the two bench checks took 23 and
+  32 minutes). Coverage of the top: 100% of lines and 98.9% of branches;
+  mutants of the top 29 of 30 and 19 of 20. The commits after it change
+  only run records, documents and the pending list.
 
 ## Targets and results
 
@@ -215,24 +224,27 @@ Closed on the release 1.1 pair and its flow:
 
 Open (skew and the ratio crossings stand in `signoff/pending` with their figures):
 
-* The layout and sign-off of the repaired top. Global routing overflowed
-  by 30,630 with the first form of the queue controller's forwarding
-  (61,529 cells, 1,238 mm of wire), and after its fix (56,504 cells) by
-  9,198 with a quarter of the tracks kept free, 3,232 with 15% and 2,512
-  with 5% on M6 and M7 and 50 rounds (754 mm, 12.2% of the resources).
-  What is left is a cut at the channel's west entrance, 12 to 20 tracks
-  over in a column of gcells just east of the partitions' edge, where
-  every west to east wire of the top passes (route 03 routed in 692 mm
-  with no overflow). The wiring that crosses the channel has to shrink,
-  since the channel's width is fixed. About 280 of the 662 nets through
-  the cut are the queue controller's, whose flip-flops the placer spreads
-  over the whole top. Placement regions that kept them together, tried at
-  global placement alone, did not help: on the banks' side the placer's
-  routing estimate rose from 1,566 to 101,653 overflow, over the north
-  band to 8,421, and east of the entrance it could not be legalized
-  (`runs/rsi_top_route_09.rst`).
-* The ratio-crossing skew pair by pair on a routed top (the check is in
-  place, see above).
+* The sign-off of the repaired top. Route 10 is routed and through its
+  ECO stage, but its final ECO stage had not ended, and `signoff run`,
+  flat timing, the own checks and the exit-criteria record have not
+  judged it. Its global routing
+  overflowed in route 09 (2,512 in a cut at the spine channel's west
+  entrance) while the placer filled the channels between the partitions
+  with about 9,000 cells; soft placement blockages over those channels
+  took it to no overflow (`runs/rsi_top_route_09.rst`,
+  `runs/rsi_top_route_10.rst`).
+* The ratio-crossing skew pair by pair, on the repaired top: 2 of about
+  55,000 pairs over 100 ps at SS (103.4 and -101.5 ps), both between the
+  top's queue bus registers and the ring node's configuration registers,
+  measured on route 10 before its final ECO and from the flow's
+  extraction. It has not been measured from sign-off's extraction, so the
+  exit-criteria record (of route 07) does not carry it.
+* Skew within a clock on the repaired top (route 10, same measurement):
+  clk_div2 at SS is 111.5 ps against 100 ps (clk_core 97.7, clk_div4
+  58.6; at FF 69.0, 86.8 and 51.7 ps). The top's clk_div2 sinks spread
+  from 404.6 to 548.3 ps, the latest being the queue bus register
+  `u_transmit.qb_data[122]`, which route 10 places above the channel
+  between the partition columns, far from its branch buffer.
 * Skew within a clock, on the release 1.1 pair: clk_div2 and clk_div4
   miss with 125.2 and 123.9 ps at SS and clk_div4 with 102.2 ps at FF,
   against 100 ps. Every worst pair is a top sink against a partition's
@@ -279,7 +291,7 @@ need Debian's `rumur`.
 | Command | What it does |
 |---|---|
 | `make ci` | the CI checks: lock, design, bench, mutants and coverage at both levels, the phase and four-state simulations, the window-read proof, the partition flow through global placement with its checks, the floorplan check, and `signoff run --early` at both levels (about 20 minutes) |
-| `make signoff` | both levels from a clean checkout to GDS and views, `signoff run` in full on the partition and then the top every time, the own checks beside them and the exit-criteria record after them (hours, outside CI); `RECORD=1` renews `runs/signoff.csv`. At this commit the top's flow stops at global routing |
+| `make signoff` | both levels from a clean checkout to GDS and views, `signoff run` in full on the partition and then the top every time, the own checks beside them and the exit-criteria record after them (hours, outside CI); `RECORD=1` renews `runs/signoff.csv` |
 | `make handoff` | the hand-off set of both levels in `build/handoff` with its manifest (`flow/lib/handoff.sh`) |
 | `make pin-order-check` | the pin tables of the integration notes against the routed levels and the pin scripts |
 | `scripts/clock_budget.sh ODB SDC [SPEF]` | arrival at every point of the top's tree and every branch's sinks, at SS and FF without derate |
