@@ -144,11 +144,13 @@ Point       Setup, SS     Hold, FF func/shift  Slew, SS    Partition pins    Rin
 Start       +23.4 ps      (not read) / +3.5    6 pins      59 over 320 ps    +29.5 / +33.4 ps
 Round 1     +21.0 ps      +9.3 / +9.3 ps       2 pins      0                 -0.5 / -10.0 ps
 Round 2     +20.9 ps      +10.0 / +10.0 ps     1 pin       0                 -0.5 / -10.0 ps
+Round 3     +20.9 ps      +10.0 / +10.0 ps     2 pins      0                 -0.5 / -10.0 ps
 ==========  ============  ===================  ==========  ================  ====================
 
-Round 3 was still in its detailed routing when this record was written,
-so the stage's result, the final report and the GDS of route 10 are not
-in it.
+The stage took 6,673 s, and the final stage (327 s) and GDS stage (22 s)
+followed. The final report has no slack, since the flow skips its
+metrics, so the figures above are the stage's own. Two cell pins stay
+over 320 ps at SS after the third round, which the stage allows no more.
 
 Not done on route 10: sign-off, flat timing, the own checks, the
 exit-criteria record and the clock report on the final result.

@@ -44,4 +44,4 @@ rsi_top_route_09a,rsi_top,global route (failed),+109.3 (placement),,,9198,not ro
 rsi_top_route_09b,rsi_top,global route (failed),,,,3232,not routed,,as 09a with 15% of the tracks kept free: 766 mm; 12.78% used; 702 by round 20 and 3232 after round 30 (M6 1947)
 rsi_top_route_09c,rsi_top,global route (failed),,,,2512,not routed,,as 09b with 5% kept free on M6 and M7 and 50 rounds (943d789): 754 mm; 12.15% used; 309 to 759 from round 20 to 45; a cut at the channel's west entrance (x 183.5 to 186.4 um) 12 to 20 tracks over
 rsi_line_group_signoff_11,rsi_line_group,signed off,75.6,0,1.4 (shift FF),0,0,,signoff run --record at d7eec8c on sign-off 10's layout (bench with the copy_r test): SIGNOFF PASS 28 checks (record not applicable with --record)
-rsi_top_route_10,rsi_top,routed (final ECO not ended),+20.9 (final ECO round 2 SS),0,+10.0 (func and shift FF),0,0,,soft placement blockages over the channels between the partitions (eb5d44b): GRT 0 overflow after 12 rounds (723 mm); DRT 41 min 0 violations; ECO stage 9031 s: setup +23.4 / hold +3.5 func FF / +10.4 shift FF; final ECO round 3 not ended at record time
+rsi_top_route_10,rsi_top,routed (GDS),+20.9 (final ECO SS),0,+10.0 (func and shift FF),0,0,,soft placement blockages over the channels between the partitions (eb5d44b): GRT 0 overflow after 12 rounds (723 mm); DRT 41 min 0 violations; ECO stage 9031 s; final ECO 6673 s (3 rounds; 2 cell pins over 320 ps at SS); not signed off

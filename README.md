@@ -28,11 +28,10 @@ signed off again at this RTL (sign-off 11). The repaired top is laid out
 over the channels between the partitions, its global routing ends with
 no overflow and detailed routing with no violations. Its ECO stage ended
 with setup +23.4 ps at SS and hold +3.5 ps (func) and +10.4 ps (shift)
-at FF, as its own sessions read them. Its final ECO stage had run two of
-its three rounds when this was written (after round 2: setup +20.9 ps,
-hold +10.0 ps at FF in both modes, one cell pin over the slew limit),
-and no GDS of route 10 was written by then. It has not been through
-`signoff run`. The last pair
+at FF, as its own sessions read them. Its final ECO stage ended after
+three rounds with setup +20.9 ps at SS, hold +10.0 ps at FF in both
+modes, no partition pin and two cell pins over the 320 ps slew limit, and
+the final and GDS stages then ran. It has not been through `signoff run`. The last pair
 signed off together is release 1.1 (tag `v1.1`), of the RTL before the
 repair; the targets table below is that pair's.
 
@@ -224,10 +223,10 @@ Closed on the release 1.1 pair and its flow:
 
 Open (skew and the ratio crossings stand in `signoff/pending` with their figures):
 
-* The sign-off of the repaired top. Route 10 is routed and through its
-  ECO stage, but its final ECO stage had not ended, and `signoff run`,
-  flat timing, the own checks and the exit-criteria record have not
-  judged it. Its global routing
+* The sign-off of the repaired top. Route 10 is routed to GDS, but
+  `signoff run`, flat timing, the own checks and the exit-criteria record
+  have not judged it. Two cell pins stay over the slew limit at SS after
+  the final ECO stage's three rounds. Its global routing
   overflowed in route 09 (2,512 in a cut at the spine channel's west
   entrance) while the placer filled the channels between the partitions
   with about 9,000 cells; soft placement blockages over those channels
