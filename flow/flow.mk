@@ -132,7 +132,7 @@ top_synth_inputs = $(call rsi_synth_inputs,rsi_top) $(top_stub) \
   $(addprefix $(lg_views)/rsi_line_group,_WC.lib _BC.lib .lef)
 
 .PHONY: rsi_top-stub rsi_top-synth rsi_top-floorplan rsi_top-gp rsi_top-place \
-  rsi_top-cts rsi_top-cts-hold rsi_top-grt rsi_top-route rsi_top-eco rsi_top-eco-final rsi_top-final rsi_top-gds \
+  rsi_top-cts rsi_top-cts-hold rsi_top-grt rsi_top-route rsi_top-eco rsi_top-eco-final rsi_top-eco-close rsi_top-final rsi_top-gds \
   rsi_top-checks rsi_top-timing rsi_top-floorplan-check rsi_top-clean
 
 rsi_top-stub:
@@ -202,8 +202,21 @@ rsi_top-eco-final: rsi_top-eco
 	  env RSI_DONT_USE='$(RSI_DONT_USE)' RSI_THREADS=$(RSI_THREADS) RSI_ECO_HOLD_MARGIN=10 \
 	  $(RSI_ROOT)/flow/rsi_top/eco_final.sh $(top_work)
 
-rsi_top-final: rsi_top-eco-final
-	$(call rsi_stage,rsi_top,$(top_work),final,eco_final,6_final.odb,,$(rsi_final_steps),$(top_settings))
+# The closing ECO (flow/rsi_top/eco_close.sh) gives top registers with more
+# than 60 ps of clock slew at SS a leaf buffer of their own, puts a repeater
+# halfway along each net with a pin over 272 ps at SS, and delays a
+# partition column's clk_ring branch where flat timing of the partitions'
+# synchronizers between clk_core and clk_ring misses hold in shift mode.
+rsi_top-eco-close: rsi_top-eco-final
+	$(RSI_ROOT)/flow/lib/stage.sh $(top_work)/stamps eco_close eco_final $(top_results)/5_6_eco.odb \
+	  '$(RSI_DONT_USE)' $(addprefix $(RSI_ROOT)/flow/rsi_top/,eco_close.sh eco_close.tcl eco_close_flat.tcl route.tcl) \
+	  $(RSI_ROOT)/scripts/flat_load.tcl $(addprefix $(RSI_ROOT)/constraints/rsi_top.,func.sdc shift.sdc) \
+	  $(addprefix $(lg_results)/6_final.,v spef) -- \
+	  env RSI_DONT_USE='$(RSI_DONT_USE)' RSI_THREADS=$(RSI_THREADS) \
+	  $(RSI_ROOT)/flow/rsi_top/eco_close.sh $(top_work) $(lg_results)
+
+rsi_top-final: rsi_top-eco-close
+	$(call rsi_stage,rsi_top,$(top_work),final,eco_close,6_final.odb,,$(rsi_final_steps),$(top_settings))
 
 rsi_top-gds: rsi_top-final
 	$(call rsi_stage,rsi_top,$(top_work),gds,final,6_final.gds, \
