@@ -448,18 +448,11 @@ false path among them. The phase simulation (``make phase``) shows the
 dividers of all five levels in phase after every reset and alignment pulse,
 which these exceptions rely on. Flat timing of both levels
 (``scripts/flat_timing.sh``), which needs no such exception, passes on
-every path between the top and the partitions on route 04 in both modes,
-and on every functional path at SS and FF (worst partition-to-top hold
-+1.6 ps at ``map1_valid`` at FF). That run is the evidence that the routed
-design meets the mapper paths without the multicycles. On route 05 (the
-own checks of sign-off 05) the same check again passes every functional
-path at SS and FF, with partition-to-top hold +2.0 ps at ``map1_valid``
-at FF. On route 07 (the own checks of sign-off 07) it passes every path in
-both modes at SS and FF, with the mapper outputs behind the final ECO's
-delay buffers and partition-to-top hold at FF +9.5 ps at its worst
-(``u_transmit.credit_return[3]``). On route 03 it missed output hold at
-``map2_valid`` by 17.9 ps at FF, and on route 06 at ``map1_valid`` by
-1.1 ps at FF.
+every path of route 10 in both modes at SS and FF (the own checks of
+sign-off 09), with partition-to-top hold at FF +42.0 ps at its worst
+(``map2_sop``) and top-to-partition hold +41.2 ps, the mapper outputs
+behind the final ECO stage's delay buffers. That run is the evidence that
+the routed design meets the mapper paths without the multicycles.
 
 Floorplan
 ---------

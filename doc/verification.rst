@@ -803,8 +803,10 @@ Max cover every pair. The pairs over the limit are listed in
 tree-stage database alone, with a limit of 5 ps, the check failed for
 clk_core to clk_div4 setup (56 pairs into 31 endpoints, up to 6.3 ps, from
 ``u_clocks.core_rst`` to ``u_framer.fifo_read[0]``), where the check of one
-path per endpoint passed (3.9 to 4.1 ps). It has not run on a routed top
-of the current RTL. The 450 to 500 ps window of the plan is
+path per endpoint passed (3.9 to 4.1 ps). On route 10 with its closing
+ECO and sign-off 09's extraction (the exit-criteria record), no pair of
+any clock pair is over 100 ps at SS or FF: clk_div2 to clk_core, the
+largest set, has 52,047 register pairs into 17,613 endpoints. The 450 to 500 ps window of the plan is
 reported without failing. Both scripts write to ``build/flat/`` (``--out``
 to change it), run every session at once unless ``--jobs`` limits them, and
 end with a line ``N passed, M failed``. ``--no-spef`` and ``--ideal-clocks``

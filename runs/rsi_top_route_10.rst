@@ -152,5 +152,65 @@ followed. The final report has no slack, since the flow skips its
 metrics, so the figures above are the stage's own. Two cell pins stay
 over 320 ps at SS after the third round, which the stage allows no more.
 
-Not done on route 10: sign-off, flat timing, the own checks, the
-exit-criteria record and the clock report on the final result.
+Sign-off 08 (``runs/rsi_top_signoff_08.rst``) then judged this result and
+failed on clock slew (twelve queue bus registers, up to 130.8 ps at TT),
+on the two slew pins and on the scan-output crossing entry; the own
+checks found flat shift hold at FF of -10.8 ps at the partitions'
+clk_ring to clk_core synchronizers.
+
+Closing ECO stage
+-----------------
+
+``flow/rsi_top/eco_close.sh`` (commit ``27e5898``) ran on the final ECO
+stage's result in 2,516 s on 8 threads. It extracted that result, and
+its find step read at SS:
+
+* 12 top register clock pins over 60 ps of clock slew, 92.3 to 134.8 ps,
+  all queue bus registers (``u_transmit.qb_data``) on three level-4 leaves
+  of ``rsi_div2_branch_7``;
+* 2 signal pins over 272 ps, ``rsi_long_r3_020547/A`` (351.7 ps) and
+  ``rsi_long_r3_120548/A`` (335.8 ps), on ``net11126`` and ``net11100``.
+
+A flat session of the same extraction (shift mode, FF, the partition's
+flow netlist and extraction) read the synchronizer hold between clk_core
+and clk_ring inside the partitions:
+
+=======================  =================  =================
+Side (partitions)        Ring to core       Core to ring
+=======================  =================  =================
+West (u_group0, 3)       -0.2 ps            +10.8 ps
+East (u_group1, 2)       -10.8 ps           +20.2 ps
+=======================  =================  =================
+
+Its repair step:
+
+* Ring branches. West: ``rsi_clk_ring_part_w`` from BUFx12f to BUFx8
+  (+3.5 ps at the partition pin, +5.5 ps wanted). East:
+  ``rsi_clk_ring_part_e`` to BUFx10 behind a BUFx4 delay buffer (+15.0 ps,
+  +15.5 ps wanted). Each choice was the nearest of 20 pairs tried in the
+  step's shift session at FF.
+* Repeaters (BUFx6f) on both nets at (256.1, 124.7) and (256.3, 124.7) um,
+  halfway along their 218 um path through the channel between the
+  partition rows.
+* Leaf buffers (BUFx12): ``rsi_clock_leaf_0`` at (332.7, 168.7) um for 6
+  registers and ``rsi_clock_leaf_1`` at (332.6, 205.0) um for 4, both fed
+  from ``clknet_2_3_0_rsi_div2_branch_7_net``; ``rsi_clock_leaf_2`` at
+  (327.6, 7.8) um for 2, fed from ``clknet_2_0_0_rsi_div2_branch_7_net``.
+* 17 nets rerouted. Detailed routing took 25 minutes: 110 violations
+  after its first pass, none after the second.
+
+Its report steps on the new extraction:
+
+==================================  ===================  ===================
+Figure                              Before               After
+==================================  ===================  ===================
+Setup, func SS                      +20.9 ps             +20.9 ps
+Hold, func FF / shift FF            +10.0 / +10.0 ps     +10.0 / +10.0 ps
+Clock slew at top registers, SS     134.8 ps, 12 over    52.9 ps, 0 over
+Signal pins over 320 ps, SS         2                    0
+Flat sync hold, west r-c / c-r      -0.2 / +10.8 ps      +4.1 / +6.4 ps
+Flat sync hold, east r-c / c-r      -10.8 / +20.2 ps     +4.6 / +3.2 ps
+==================================  ===================  ===================
+
+The final stage (321 s) and the GDS stage (16 s) followed.
+``runs/rsi_top_final.png`` is this GDS.

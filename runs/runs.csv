@@ -44,4 +44,6 @@ rsi_top_route_09a,rsi_top,global route (failed),+109.3 (placement),,,9198,not ro
 rsi_top_route_09b,rsi_top,global route (failed),,,,3232,not routed,,as 09a with 15% of the tracks kept free: 766 mm; 12.78% used; 702 by round 20 and 3232 after round 30 (M6 1947)
 rsi_top_route_09c,rsi_top,global route (failed),,,,2512,not routed,,as 09b with 5% kept free on M6 and M7 and 50 rounds (943d789): 754 mm; 12.15% used; 309 to 759 from round 20 to 45; a cut at the channel's west entrance (x 183.5 to 186.4 um) 12 to 20 tracks over
 rsi_line_group_signoff_11,rsi_line_group,signed off,75.6,0,1.4 (shift FF),0,0,,signoff run --record at d7eec8c on sign-off 10's layout (bench with the copy_r test): SIGNOFF PASS 28 checks (record not applicable with --record)
-rsi_top_route_10,rsi_top,routed (GDS),+20.9 (final ECO SS),0,+10.0 (func and shift FF),0,0,,soft placement blockages over the channels between the partitions (eb5d44b): GRT 0 overflow after 12 rounds (723 mm); DRT 41 min 0 violations; ECO stage 9031 s; final ECO 6673 s (3 rounds; 2 cell pins over 320 ps at SS); not signed off
+rsi_top_route_10,rsi_top,routed (GDS),+20.9 (closing ECO SS),0,+10.0 (func and shift FF),0,0,,soft placement blockages over the channels between the partitions (eb5d44b): GRT 0 overflow after 12 rounds (723 mm); DRT 41 min 0 violations; ECO stage 9031 s; final ECO 6673 s (3 rounds; 2 cell pins over 320 ps at SS); closing ECO 2516 s (27e5898: 3 clock leaf buffers; 2 repeaters; ring branches trimmed; 0 router violations)
+rsi_top_signoff_08,rsi_top,not signed off,20.9,0,5.1 (shift SS),0,0,8641,signoff run --record at ff38b2c on route 10 before its closing ECO: SIGNOFF FAIL 27 passed; failed crossings (scan-output entry) clocks (12 pins up to 130.8 ps at TT) electrical (2 pins up to 351.7 ps at SS); own checks 11 of 13
+rsi_top_signoff_09,rsi_top,signed off,20.9,0,5.8 (shift SS),0,0,8642,signoff run --record at 27e5898 on route 10 with its closing ECO: SIGNOFF PASS 30 checks; own checks 13 of 13; exit criteria 41 of 41; CI 10 of 10 at 27e5898

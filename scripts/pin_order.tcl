@@ -138,6 +138,7 @@ proc sdc_records {mode path} {
     }
     proc all_clocks {} { return [list [list clock *]] }
     proc get_pins {args} { return [list [list pin [lindex $args end]]] }
+    proc get_cells {args} { return [list [list cell [lindex $args end]]] }
     proc get_lib_cells {args} { return [list [list lib_cell [lindex $args end]]] }
     proc all_inputs {} { return [lmap name $::input_names {list port $name}] }
     proc all_outputs {} { return [lmap name $::output_names {list port $name}] }
