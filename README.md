@@ -95,12 +95,12 @@ exit-criteria record of the same layouts (`runs/exit_criteria.rst`) has
   states a latency that this breaks, so no port test can catch it. Mutants
   of the partition: 28 of 30 and 18 of 20 (sign-off 11).
 * The unit benches pass, 10 of 10 (`make units`).
-* CI (`.ci/run`, 10 steps) passed on a clean clone of `27e5898` with an
-  empty HOME in 46.4 minutes, over twice its 20-minute aim, while sign-off
-  and the closing ECO stage ran beside it. The commits after it change
-  run records and documents, the pin-order check's reading of the
-  constraints (`get_cells`), and remove the pending list, whose two rows
-  (skew within a clock, ratio crossings) are met.
+* CI (`.ci/run`, 10 steps) passed on a clean clone of `1205343` with an
+  empty HOME in 55.4 minutes with nothing beside it, nearly three times
+  its 20-minute aim: the function checks of the two levels (bench,
+  mutants and coverage) took 50.5 and 55.3 minutes, side by side. On
+  `27e5898` it passed in 46.4 minutes beside sign-off. The commit after
+  it changes this paragraph only.
 
 ## Targets and results
 
@@ -191,7 +191,8 @@ Open:
   removal is an RTL change of the partition left for the next release.
 * The planned repeaters for the queue buses and mapper streams along the
   spine were not placed by query; repair places them.
-* CI takes 46 minutes with sign-off beside it, against a 20-minute aim.
+* CI takes 55 minutes on a clean clone, against a 20-minute aim; the
+  function checks with their mutant runs are most of it.
 
 STAGE_DEPTH stays at 16. Each staging entry costs about 1,050 cells, so a
 depth of 8 would come nearer the 25,000-cell estimate, but at 8 entries the
@@ -208,7 +209,7 @@ need Debian's `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI checks: lock, design, bench, mutants and coverage at both levels, the phase and four-state simulations, the window-read proof, the partition flow through global placement with its checks, the floorplan check, and `signoff run --early` at both levels (46 minutes at `27e5898`, with sign-off running beside it) |
+| `make ci` | the CI checks: lock, design, bench, mutants and coverage at both levels, the phase and four-state simulations, the window-read proof, the partition flow through global placement with its checks, the floorplan check, and `signoff run --early` at both levels (55 minutes at `1205343`) |
 | `make signoff` | both levels from a clean checkout to GDS and views, `signoff run` in full on the partition and then the top every time, the own checks beside them and the exit-criteria record after them (hours, outside CI); `RECORD=1` renews `runs/signoff.csv` |
 | `make handoff` | the hand-off set of both levels in `build/handoff` with its manifest (`flow/lib/handoff.sh`) |
 | `make pin-order-check` | the pin tables of the integration notes against the routed levels and the pin scripts |
